@@ -206,6 +206,8 @@ Over an SRAM only Metal5 is free for signals, and it runs east to west. The buse
 
 Each engine's own 42 + 32 wires and its broadcast pass through one bank gap. The engines repeat every 1.19 mm and the gaps every 0.73 mm, so the strip next to each engine row carries the jog from the engine's pins to its gap. The bank rows face each other, so every slice sits at its pins. The north engines are placed R0 and the south engines MX, with every signal pin and the clock pin on the edge that faces the banks, in the same order in every copy.
 
+The gaps are not equal. On the placed top of run demod-r3, 720 nets crossed the north bank row and 554 the south row, and about 390 of the north row's wanted the first gap, which lies below the control and register logic, against about 200 for the second and 15 for the third. The gaps are therefore 90, 65 and 44 um from west to east, and the west column is 180 um, which the outline of 3152 um just holds (2 m_x + 180 + 4 x 685.49 + 199 + halo = 3151 um). Placement blockages keep cells out of every gap, so that the whole gap carries wires.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75

@@ -7,9 +7,14 @@ load_checkpoint global_route {slow fast}
 set_routing_layers -signal $signal_layers
 
 # Route
+# A level may cap the router's repair iterations, so that a congested route ends with its markers counted.
+set route_args {}
+if {[info exists detail_route_iterations]} {
+  lappend route_args -droute_end_iter $detail_route_iterations
+}
 detailed_route \
   -output_drc $build/reports/detail_route_drc.rpt \
-  -verbose 1
+  -verbose 1 {*}$route_args
 
 # Repair what the routes break of the antenna rules, at most twice
 for {set round 1} {$round <= 2} {incr round} {
@@ -18,7 +23,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_antennas sg13g2_antennanp
   detailed_route \
     -output_drc $build/reports/detail_route_drc.rpt \
-    -verbose 1
+    -verbose 1 {*}$route_args
 }
 tee -file $build/reports/detail_route_antennas.txt {
   check_antennas

@@ -58,9 +58,14 @@ for block_gds in blocks:
 used = {cell.name for cell in layout.each_cell()}
 sources = [f"{kit}/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
 sources += [f"{kit}/sg13g2_sram/gds/{name}.gds" for name in sorted(used) if name.startswith("RM_IHPSG13_")]
+# Some of the SRAMs' leaf cells are empty in the kit's own GDS too; those are no error here
+kit_empty = set()
 for source in sources:
     layout.read(source)
     print(f"gds: merged {source}")
+    original = pya.Layout()
+    original.read(source)
+    kit_empty |= {cell.name for cell in original.each_cell() if cell.is_empty()}
 
 # Copy the top's tree alone, so that unused kit cells stay out
 result = pya.Layout()
@@ -68,10 +73,16 @@ result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
 errors = 0
+empty_in_kit = []
 for cell in result.each_cell():
     if cell.is_empty() and cell.name != top:
-        print(f"gds: ERROR cell {cell.name} has no layout")
-        errors += 1
+        if cell.name in kit_empty:
+            empty_in_kit.append(cell.name)
+        else:
+            print(f"gds: ERROR cell {cell.name} has no layout")
+            errors += 1
+if empty_in_kit:
+    print(f"gds: {len(empty_in_kit)} cells are empty in the kit's own GDS as well: {' '.join(sorted(empty_in_kit))}")
 for index in list(result.layer_indexes()):
     info = result.get_info(index)
     if info.layer < 0:

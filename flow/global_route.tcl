@@ -162,7 +162,11 @@ foreach scene [get_scenes] {
     set misses 1
   }
 }
-if {$misses} {
+if {[info exists global_route_repair] && !$global_route_repair} {
+  if {$misses} {
+    progress "timing repair at global route is off for this level; the misses above stand"
+  }
+} elseif {$misses} {
   global_route -start_incremental
   repair_design -match_cell_footprint
   repair_timing -setup -hold -hold_margin 0.05 -match_cell_footprint -verbose
@@ -173,7 +177,14 @@ if {$misses} {
 }
 
 # Repair antennas by the technology's rules
-repair_antennas sg13g2_antennanp -iterations 5
+if {![info exists antenna_iterations]} {
+  set antenna_iterations 5
+}
+if {$antenna_iterations > 0} {
+  repair_antennas sg13g2_antennanp -iterations $antenna_iterations
+} else {
+  progress "antenna repair at global route is off for this level; the detailed-route stage repairs on the routed wires"
+}
 check_placement -verbose
 tee -file $build/reports/global_route_antennas.txt {
   check_antennas

@@ -52,15 +52,23 @@ progress [format "flat area %.0f um2: top cells %.0f, engine cells 4 x %.0f, SRA
 # Margins and the west column
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set west_column 200.0
-set bank_pitch [expr {$bank_width + $bank_gap}]
+set west_column 180.0
+
+# Bank gaps, west to east
+# Every wire between the north strip and the channel, and between the channel and the south strip, crosses a bank
+# row in the west column or in a gap, since the banks block Metal2 and Metal4. On the placed top of run demod-r3,
+# 720 nets cross the north row and 554 the south row, and about 390 of the north row's want the first gap, beside
+# the control and register logic, against about 200 for the second and 15 for the third. The gaps are sized to
+# that demand within the outline.
+set bank_gaps {90.0 65.0 44.0}
+set bank_gap_sum [tcl::mathop::+ {*}$bank_gaps]
 
 # Outline
 # The die is W x W / 1.6 with a keep-out of W / 4 on each side at the north-east corner, so the keep-out starts at
 # x = 0.75 W and y = 0.375 W. W is the largest of:
 #   by area:    (W - 2 mx) (W / 1.6 - 2 my) - (W / 4 - mx) (W / 4 - my) >= flat area / utilization
-#   by banks:   W >= 2 mx + west column + 4 bank width + 3 bank gap + halo
-#   by engines: 0.75 W >= mx + west column + bank pitch + bank width / 2 + engine width + engine gap / 2 + halo
+#   by banks:   W >= 2 mx + west column + 4 bank width + the bank gaps + halo
+#   by engines: 0.75 W >= mx + west column + bank width + first gap + bank width / 2 + engine width + engine gap / 2 + halo
 #               (each engine row is centred on the second bank of its row and ends west of the keep-out)
 #   by stack:   0.375 W >= my + engine height + strip + 4 halo + 2 bank height + channel
 #               (the bank array reaches under the keep-out, so all of it ends below the keep-out's lower edge)
@@ -75,8 +83,8 @@ set width_by_area 1000.0
 while {[usable_core $width_by_area] < $flat_area / $utilization} {
   set width_by_area [expr {$width_by_area + 1.0}]
 }
-set width_by_banks [expr {2 * $margin_x + $west_column + 4 * $bank_width + 3 * $bank_gap + $halo}]
-set width_by_engines [expr {($margin_x + $west_column + $bank_pitch + $bank_width / 2 + $engine_width + $engine_gap / 2 + $halo) / 0.75}]
+set width_by_banks [expr {2 * $margin_x + $west_column + 4 * $bank_width + $bank_gap_sum + $halo}]
+set width_by_engines [expr {($margin_x + $west_column + $bank_width + [lindex $bank_gaps 0] + $bank_width / 2 + $engine_width + $engine_gap / 2 + $halo) / 0.75}]
 set stack_height [expr {$margin_y + $engine_height + $strip + 4 * $halo + 2 * $bank_height + $channel}]
 set width_by_stack [expr {$stack_height / 0.375}]
 set die_width [expr {ceil(max($width_by_area, $width_by_banks, $width_by_engines, $width_by_stack) / 8.0) * 8.0}]
@@ -108,12 +116,16 @@ if {$north_engines_y < $stack_top + $strip} {
 # Two rows of four with their pins facing each other across the channel: the north row R0 (pins down), the south
 # row MX (pins up). Banks 0 to 3 form the north row, 4 to 7 the south row, west to east.
 set banks_x [expr {$margin_x + $west_column}]
+set column_x [list $banks_x]
+foreach gap $bank_gaps {
+  lappend column_x [expr {[lindex $column_x end] + $bank_width + $gap}]
+}
 proc place_fixed {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
-  set x [expr {$banks_x + ($index % 4) * $bank_pitch}]
+  set x [lindex $column_x [expr {$index % 4}]]
   if {$index < 4} {
     place_fixed $inst $x $north_banks_y R0
   } else {
@@ -125,7 +137,7 @@ foreach inst $banks index {0 1 2 3 4 5 6 7} {
 # Two rows of two, each row centred on its second bank, so that both engines of a row stand over a bank gap at the
 # same distance from their middles. The north engines are R0 and the south engines MX, which turns their pins to
 # the banks.
-set row_middle [expr {$banks_x + $bank_pitch + $bank_width / 2}]
+set row_middle [expr {[lindex $column_x 1] + $bank_width / 2}]
 set engine_space [expr {floor($engine_gap / $site_width) * $site_width}]
 set west_x [expr {floor(($row_middle - $engine_space / 2 - $engine_width) / $site_width) * $site_width}]
 foreach inst $engines index {0 1 2 3} {
@@ -136,8 +148,9 @@ foreach inst $engines index {0 1 2 3} {
     place_fixed $inst $x $margin_y MX
   }
 }
-progress [format "engines %.2f x %.2f um, %.2f um apart, %.2f um off their gaps" $engine_width $engine_height \
-  $engine_space [expr {($engine_width + $engine_space - $bank_pitch) / 2}]]
+progress [format "engines %.2f x %.2f um, %.2f um apart; bank columns at x = %s um" $engine_width $engine_height \
+  $engine_space [join [lmap x $column_x {format %.2f $x}] {, }]]
+set engines_east [expr {$west_x + 2 * $engine_width + $engine_space}]
 
 # Sample SRAM
 # In the north-west corner, west of the north engines, turned R90 so that its pins face east toward the correlator.
@@ -151,12 +164,16 @@ place_fixed [lindex $sample_sram 0] [expr {$margin_x + $sample_lane}] $sample_y 
 # In the south-east under the keep-out, next to the soft-bit pins, one above the other with their pins facing each
 # other across the symbol channel: the lower one MX, the upper one R0.
 set symbols_x [expr {$die_width - $margin_x - $halo - $bank_width}]
+set soft_lane 40.0
 set lower_y [expr {$margin_y + $halo}]
 set upper_y [expr {$lower_y + $bank_height + 2 * $halo + $symbol_channel}]
 place_fixed [lindex $symbol_buffers 0] $symbols_x $lower_y MX
 place_fixed [lindex $symbol_buffers 1] $symbols_x $upper_y R0
 if {$upper_y + $bank_height + $halo > $south_banks_y - $halo} {
   error "the symbol buffers do not fit under the south bank row"
+}
+if {$engines_east + 2 * $halo + $soft_lane > $symbols_x} {
+  error "the soft-bit pins do not fit between the south engines and the symbol buffers"
 }
 
 # Halos
@@ -165,6 +182,23 @@ foreach inst [concat $banks $symbol_buffers $sample_sram $engines] {
   create_blockage -region [list \
     [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box yMin]) / $dbu - $halo}] \
     [expr {double([$box xMax]) / $dbu + $halo}] [expr {double([$box yMax]) / $dbu + $halo}]]
+}
+
+# Bank gaps
+# The gaps carry the wires that cross a bank row, so no cell stands in them, however wide they are.
+foreach row_y [lsort -integer -unique [lmap inst $banks {expr {[[$inst getBBox] yMin]}}]] {
+  set row {}
+  foreach inst $banks {
+    set box [$inst getBBox]
+    if {[$box yMin] == $row_y} {
+      lappend row [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set row [lsort -integer -index 0 $row]
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    create_blockage -region [list [expr {double([lindex $west 1]) / $dbu}] [expr {double($row_y) / $dbu}] \
+      [expr {double([lindex $east 0]) / $dbu}] [expr {double([lindex $west 2]) / $dbu}]]
+  }
 }
 
 # Keep-out
@@ -199,7 +233,7 @@ foreach row [$block getRows] {
 
 # Pins
 # The west edge carries AXI4-Lite and irq in its north half, the clock and resets in the middle, and the samples
-# and scan in its south half. Soft bits leave on the south edge below the back end.
+# and scan in its south half. Soft bits leave on the south edge between the south engines and the symbol buffers.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -236,5 +270,5 @@ place_edge_pins [port_names {clk reg_phase rst_n reg_rst_n}] {Metal3 Metal5} wes
 set front [port_names {sample_valid sample_i sample_q scan_en test_mode scan_in scan_out}]
 place_edge_pins $front {Metal3 Metal5} west $margin_y [expr {$middle - 40.0}]
 set soft [port_names {soft_valid soft_ready soft_data soft_last}]
-place_edge_pins $soft {Metal2 Metal4} south [expr {$symbols_x - 240.0}] [expr {$symbols_x - 20.0}]
+place_edge_pins $soft {Metal2 Metal4} south [expr {$engines_east + $halo}] [expr {$symbols_x - $halo}]
 progress "[llength [$block getBTerms]] pins placed"

@@ -32,5 +32,17 @@ set overflow_limit 6000
 set clock_ndr 0
 
 # Placement
+# Routability-driven placement spreads the logic that crowds the bank gaps: in run demod-r3 it took the placed
+# top's global-route overflow from about 1,362 to 995, and after the tree from 6,283 to 4,105 on one floorplan.
 set place_density 0.65
-set global_place_args {-timing_driven}
+set global_place_args {-timing_driven -routability_driven}
+
+# First full pass
+# Timing repair on the overflowing global route was still in its first iteration after 95 minutes (run demod-r2),
+# so the top leaves it off and takes its misses to the routed database. Antenna repair at global route rerouted
+# 842 nets incrementally after one round of diodes and was still routing after 25 minutes (run demod-r4), so it
+# is off too and the detailed-route stage repairs antennas on the real wires. The detailed router stops after 20
+# iterations, so that a congested route ends with its markers counted rather than running on.
+set global_route_repair 0
+set antenna_iterations 0
+set detail_route_iterations 20
