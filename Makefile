@@ -197,6 +197,13 @@ doc/images/%_placed.png: build/%/detail_place.odb flow/image.py
 	@mkdir -p doc/images
 	LEVEL=$* klayout -zz -r flow/image.py -rd level=$* -rd output=$@
 
+# Pictures of the routed levels
+.PHONY: images-routed
+images-routed: doc/images/engine_routed.png doc/images/demod_routed.png
+doc/images/%_routed.png: build/%/final.def flow/image.py
+	@mkdir -p doc/images
+	LEVEL=$* klayout -zz -r flow/image.py -rd level=$* -rd routed=1 -rd output=$@
+
 # Sign-off
 # Both levels to GDS, the signoff command at each level, then the project's own checks on signoff's final
 # netlists and parasitics. Every step runs even when an earlier one fails, so that one run shows every miss.

@@ -1,11 +1,13 @@
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
+# With -rd routed=1 the picture also shows the signal wires on Metal2 to Metal5, and the routed DEF by default.
 
 import os
 import pya
 
 level = globals()["level"]
 output = globals()["output"]
-definition = globals().get("def", f"build/{level}/detail_place.def")
+routed = globals().get("routed", "0") == "1"
+definition = globals().get("def", f"build/{level}/final.def" if routed else f"build/{level}/detail_place.def")
 platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 sram_kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram")
 
@@ -37,13 +39,19 @@ outline = layout.find_layer(pya.LayerInfo("OUTLINE"))
 top.shapes(layout.layer(pya.LayerInfo(100, 0, "DIE"))).insert(top.shapes(outline))
 top.shapes(outline).clear()
 straps = "Metal5" if level == "engine" else "TopMetal2"
+wires = [
+    ("Metal2", "#e8c8c8", "#e8c8c8", 1),
+    ("Metal3", "#c8e0c8", "#c8e0c8", 1),
+    ("Metal4", "#c8c8e8", "#c8c8e8", 1),
+    ("Metal5", "#e0d0a0", "#e0d0a0", 1),
+] if routed else []
 styles = [
-    ("OUTLINE", "#7f9fbf", "#30506f", 0),
+    ("OUTLINE", "#7f9fbf", "#30506f", 1 if routed else 0),
     ("PLACEMENT_BLK", "#f0c080", "#f0c080", 5),
     ("TopMetal1.BLK", "#c04040", "#c04040", 9),
     (straps, "#b0b0b0", "#b0b0b0", 1),
     ("DIE", "#000000", "#000000", 1),
-]
+] + wires
 view.clear_layers()
 for name, fill, frame, pattern in styles:
     index = layout.find_layer(pya.LayerInfo(100, 0, name) if name == "DIE" else pya.LayerInfo(name))

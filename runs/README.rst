@@ -119,6 +119,26 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 3,177
      -
      -
+   * - demod-r3
+     - demod
+     - 85753d7
+     - global route, study
+     -
+     -
+     -
+     - 995 to 10,065
+     -
+     -
+   * - demod-r4
+     - demod
+     - cc99daa
+     - sign-off run (extracted)
+     - -4.304
+     - -178.5
+     - -0.375
+     - 1,972
+     - 1,871
+     - 3,776,631
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -128,5 +148,9 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
 - `engine-f2 <engine-f2.rst>`_: the engine routed again, the same figures, and the gatesim fix.
 - `demod-g1 <demod-g1.rst>`_: the floorplan study at global route that moved the north engines and the sample SRAM (best of ten runs shown).
 - `demod-r2 <demod-r2.rst>`_: the top on the new floorplan through global route.
+- `demod-r4 <demod-r4.rst>`_: the top through detailed routing, GDS and its first sign-off run, with the own
+  checks on the final files.
+- `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
+  Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.
 - `engine-p1 <engine-p1.rst>`_: first synthesis and placement of the engine, and the choice of the hypothesis count.

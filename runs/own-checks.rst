@@ -34,3 +34,6 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - ``scripts/check_targets.tcl``
      - Engine 1 moved 20 um east, ``sample_valid`` moved north of the scan pins, a Metal3 wire through the keep-out, and IR figures of 1.91% and 1.30%
      - A 59.84 um channel, a pin-order miss, a keep-out miss and 3.21% of drop, each failing
+   * - ``flow/gds.py`` (missing layout)
+     - The top's GDS written without the engine's GDS (``-rd blocks=""``), after the change that lets the SRAMs' leaf cells that are empty in the kit's own GDS pass (run demod-r4)
+     - "gds: ERROR cell hyp_engine has no layout", exit 1

@@ -28,6 +28,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x6
 name = "hyp_engine"
 lef = "build/engine/views/hyp_engine.lef"
 gds = "build/engine/final.gds"
+report = "build/signoff/engine/report.json"
 lib = { slow = "build/engine/views/hyp_engine_slow.lib", typical = "build/engine/views/hyp_engine_typ.lib", fast = "build/engine/views/hyp_engine_fast.lib" }
 
 # Ports that the locked budgets leave out: reg_phase, the resets' timed side and the scan ports, in both modes
@@ -44,6 +45,18 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between clock-tree branches and before each engine's chain, inserted by the stitching stage"
 
+# AXI4-Lite ports that the interface fixes: the registers ignore the write strobes, and every response is OKAY
+# or SLVERR, whose low bit is 0 (interface, Registers)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb*"]
+reason = "the register interface ignores wstrb: every write is a full 32-bit word"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]"]
+reason = "write responses are OKAY (00) or SLVERR (10) only, so the low bit of bresp is always 0"
+
 # Resets
 # In shift mode test_mode takes both reset ports straight to the flops, and scan holds them inactive.
 [[crossing]]
@@ -57,8 +70,10 @@ scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n"]
 reason = "each reset port drives only the data input of its two-flop synchronizer on clk, which passes both edges"
 
+# Stitching feeds each engine's scan_in from the top's chain, where the RTL ties it low. The top's scan_en drives the
+# engines' scan_en, so in the compared functional mode the engines ignore scan_in; it is held at 0 on both sides.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "g_engine*.u_engine/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis, and the stitching drives the engines' scan_in pins, which scan_en = 0 leaves unread"
