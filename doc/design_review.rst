@@ -60,7 +60,7 @@ The plan was reviewed against the targets before design work began, by reading i
      - A cut between the tap gaps carries 256 return wires plus 210 request wires, 466, against 524 Metal3 and Metal5 tracks in a 110 um channel before any cell uses them.
      - serious
      - Return lanes with distributed AND-OR instead of 8:1 selects, 370 wires at a cut, at most 70% of free tracks, channel about 150 um.
-     - Global route of the top. Run demod-r1: 51,394 overflow, the channel's middle cuts at up to 92%. Run demod-g1 moved the north engines to the north edge and the sample SRAM to the north-west corner, which took the overflow to about 1,000 to 3,000. Run demod-r2: 3,177 overflow after 15 iterations, and the middle cuts at up to 97% of their Metal3 tracks and 85% of Metal5 against 70%. Run demod-r3 found the overflow over the banks to be wires that cross a bank row away from a gap, and the gaps full. Run demod-r4 sized the gaps to the measured crossings (90, 65 and 44 um) and kept cells out of them: 1,972 overflow, the middle cuts at up to 91% of Metal3 and 76% of Metal5. Its detailed route left 1,871 markers, mostly Metal4 shorts with the SRAMs' supply pins where routes cross banks B1 and B5. Open: a probe with the engines' request and return pins moved to the middle of their edge, facing the gaps, took the overflow over B1 from 750 to 452.
+     - Global route of the top. Run demod-r1: 51,394 overflow, the channel's middle cuts at up to 92%. Run demod-g1 moved the north engines to the north edge and the sample SRAM to the north-west corner, which took the overflow to about 1,000 to 3,000. Run demod-r2: 3,177 overflow after 15 iterations, and the middle cuts at up to 97% of their Metal3 tracks and 85% of Metal5 against 70%. Run demod-r3 found the overflow over the banks to be wires that cross a bank row away from a gap, and the gaps full. Run demod-r4 sized the gaps to the measured crossings (90, 65 and 44 um) and kept cells out of them: 1,972 overflow, the middle cuts at up to 91% of Metal3 and 76% of Metal5. Its detailed route left 1,871 markers, mostly Metal4 shorts with the SRAMs' supply pins where routes cross banks B1 and B5. Open: a probe with the engines' request and return pins moved to the middle of their edge, facing the gaps, took the overflow over B1 from about 750 to 481, but moved part of it to B5 and left the total at 1,954, so the routes across the bank rows still need an answer.
    * - R9
      - One engine abstract cannot line up with its bank gap at both placements of a row
      - Engines repeat every 1.19 mm and gaps every 0.73 mm, so one engine of each row is up to 315 um off its gap. P1 and P5 were placed in two places at once.

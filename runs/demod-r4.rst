@@ -112,6 +112,29 @@ Sign-off
      - open: the engine's own run says OPEN (its control-logic mutant bar). With ``report`` now given for the
        engine's ``[[macro]]``, the check reads that run's verdict.
 
+Worst slack by mode and corner from the sign-off report (ns; TNS in brackets where endpoints miss; the
+recovery miss of -1.400 ns at slow, 731 endpoints and -382.7 ns in all, is apart):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - Setup at slow
+     - Setup at typ and fast
+     - Hold at slow
+     - Hold at typ and fast
+   * - func
+     - -4.304 (-178.5)
+     - +0.763, +1.675
+     - -0.375 (-4.32)
+     - -0.320 (-11.72), -0.331 (-28.62)
+   * - shift
+     - +17.101
+     - +18.105, +18.688
+     - -0.375 (-4.32)
+     - -0.320 (-11.72), -0.331 (-28.61)
+
 The top's timing rests on the engine's Liberty views. Power is 53.0 mW and the top's static IR drop 0.265%.
 The verdict was SIGNOFF FAIL, for the stale pending rows; with the rows and the configuration brought up to date,
 ``--only levels,structure,equiv,rtl`` passes structure, equiv and rtl and leaves levels open, and every other
@@ -147,8 +170,10 @@ Diagnosis and what is next
   on this floorplan with the engine's request and return pins moved next to its clock pin, in the middle of its
   edge, where both engines of a row face their gaps (probe v5 of the study, engine placed and its views taken
   from placement), gave 1,513 overflow against 1,850 for the same floorplan without the move, with the vertical
-  overflow over B1 down from 750 to 452 and the return lanes gone from it. The move needs the engine's full flow
-  and sign-off again and is open.
+  overflow over B1 down from 750 to 452 and the return lanes gone from it. The same probe repeated on the
+  routed engine with the moved pins (its own flow through detailed route, 0 markers, slow setup +1.572 ns in the
+  flow's extraction against +2.287 ns) gave 1,954 overflow: 481 over B1, but 283 over B5 against 177. The move
+  shifts the overflow more than it removes it, so it was not taken; how the gaps are reached stays open.
 - Moving the AXI pins below the sample SRAM as well (probe v6) gave 3,208, so the pins stay in the north half.
 - The slew, capacitance and setup misses lie on nets that the placement-time repair sized for shorter routes:
   the top needs a repair stage on the routed database (repair_design and repair_timing on extracted parasitics,

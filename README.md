@@ -26,7 +26,7 @@ The design is not signed off. The RTL is frozen (see below). The engine has been
 | DRC and LVS | clean | engine clean; top 22 DRC markers and one supply short in LVS, at the routes over banks B1 and B5 | engine-f2, demod-r4 |
 | Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,746 (25,144) | engine-f2, demod-r4 |
 
-Closed: the specification, interface and review documents, with the five cases of the plan's second review (R14 to R18); the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.8% of lines and 99.2% of branches, in CI; top mutants 27 of 30 and 17 of 20 in control); the flow through every stage at both levels, with the engine signed off but for its mutant bar; the scan flush of both levels' final netlists. Open, with their figures in `signoff/pending`: the engine's control-logic mutant bar (the seven survivors cannot be seen at the ports); at the top, a repair stage after routing, the routes that cross banks B1 and B5 outside a gap (shorts, DRC and LVS), antennas on two nets, the clock slew at typ, the engines' port budgets and boundary skew, and the latency table. Known weaknesses, listed in runs/demod-r4.rst: hold repair at the tree runs with both corners loaded and repairs false fast-corner misses on `reg_clk` paths; the tree's insertion delay is about 4.4 ns at slow; the engines' request and return pins lie away from their bank gaps. The figures are from commit cc99daa and the runs named above.
+Closed: the specification, interface and review documents, with the five cases of the plan's second review (R14 to R18); the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.8% of lines and 99.2% of branches, in CI; top mutants 27 of 30 and 17 of 20 in control); the flow through every stage at both levels, with the engine signed off but for its mutant bar; the scan flush of both levels' final netlists. Open, with their figures in `signoff/pending`: the engine's control-logic mutant bar (the seven survivors cannot be seen at the ports); at the top, a repair stage after routing, the routes that cross banks B1 and B5 outside a gap (shorts, DRC and LVS), antennas on two nets, the clock slew at typ, the engines' port budgets and boundary skew, and the latency table. Known weaknesses, listed in runs/demod-r4.rst: hold repair at the tree runs with both corners loaded and repairs false fast-corner misses on `reg_clk` paths; the tree's insertion delay is about 4.4 ns at slow; the engines' request and return pins lie away from their bank gaps, and moving them shifted the overflow rather than removing it. The figures are from commit cc99daa and the runs named above.
 
 ### RTL freeze
 
