@@ -35,6 +35,7 @@ cts_inputs = flow/cts.tcl $(openroad_settings) constraints/$*_func.sdc
 scan_repair_inputs = flow/scan_repair.tcl $(openroad_settings) constraints/$*_shift.sdc
 global_route_inputs = flow/global_route.tcl $(openroad_settings) constraints/$*_func.sdc
 detail_route_inputs = flow/detail_route.tcl $(openroad_settings) constraints/$*_func.sdc
+route_repair_inputs = flow/route_repair.tcl $(openroad_settings) constraints/$*_func.sdc
 views_inputs = flow/views.tcl $(openroad_settings) constraints/$*_func.sdc
 
 # The top is floorplanned around the engine's views and cell area
@@ -83,6 +84,8 @@ build/%/stamps/global_route: FORCE
 	@STAMP_VARS="THREADS=$(THREADS)" flow/stamp.sh $@ $(global_route_inputs)
 build/%/stamps/detail_route: FORCE
 	@STAMP_VARS="THREADS=$(route_threads_$*)" flow/stamp.sh $@ $(detail_route_inputs)
+build/%/stamps/route_repair: FORCE
+	@STAMP_VARS="THREADS=$(route_threads_$*)" flow/stamp.sh $@ $(route_repair_inputs)
 build/%/stamps/gds: FORCE
 	@STAMP_VARS="" flow/stamp.sh $@ flow/gds.py
 build/%/stamps/views: FORCE
@@ -137,8 +140,18 @@ build/%/scan_repair.odb: build/%/cts.odb build/%/stamps/scan_repair
 build/%/global_route.odb: build/%/scan_repair.odb build/%/stamps/global_route
 	$(call openroad,global_route,$*)
 
-build/%/final.odb build/%/final.def &: build/%/global_route.odb build/%/stamps/detail_route
-	$(call openroad,detail_route,$*,,,$(route_threads_$*))
+build/engine/final.odb build/engine/final.def &: build/engine/global_route.odb build/engine/stamps/detail_route
+	$(call openroad,detail_route,engine,,,$(route_threads_engine))
+
+# The top's detailed route is repaired on its extracted parasitics before it is final. The detailed-route stage
+# writes final.*, which this rule keeps as the routed database for the repair stage.
+build/demod/routed.odb: build/demod/global_route.odb build/demod/stamps/detail_route
+	$(call openroad,detail_route,demod,,,$(route_threads_demod))
+	mv build/demod/final.odb build/demod/routed.odb
+	rm -f build/demod/final.def build/demod/final.v build/demod/final.spef
+
+build/demod/final.odb build/demod/final.def &: build/demod/routed.odb build/demod/stamps/route_repair
+	$(call openroad,route_repair,demod,,,$(route_threads_demod))
 
 # GDS from the final DEF, the kit's cells and SRAMs and, at the top, the engine's own GDS
 build/%/final.gds: build/%/final.def build/%/stamps/gds $$(gds_blocks_$$*) $$(gds_lefs_$$*)

@@ -16,10 +16,13 @@ set scan_chains 8
 
 # Routing
 set signal_layers Metal2-Metal5
-# Global-route adjustments: a crowded Metal2 slows detailed routing most. Metal2 and Metal4 carry every wire that
-# crosses a bank row through its gaps, and Metal3 the control strip's buses, so neither is held back as far as in
-# the engine.
-set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Global-route adjustments: a crowded Metal2 slows detailed routing most, so it keeps the largest. Metal2 and
+# Metal4 carry every wire that crosses a bank row, and only in the gaps between banks, which hold no cells and so
+# need no room for pin access; Metal4 and Metal5 hold few pins anywhere. With 0.5, 0.3, 0.15 and 0.15 the global
+# router found the gaps full and laid about 60 nets straight across the banks (run demod-r4), where the detailed
+# router could only short them to the SRAMs' Metal4 supply pins. On the same placed database, 0.4, 0.3, 0 and 0.1
+# took the overflow from 1,850 to 363 and left no route across a bank (run demod-r5).
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0 Metal5 0.1}
 
 # Global route: congestion iterations, and the overflow left to the detailed router
 # The global router leaves about 1,000 to 3,000 overflow over the banks and beside the sample SRAM, where it puts
@@ -41,8 +44,14 @@ set global_place_args {-timing_driven -routability_driven}
 # Timing repair on the overflowing global route was still in its first iteration after 95 minutes (run demod-r2),
 # so the top leaves it off and takes its misses to the routed database. Antenna repair at global route rerouted
 # 842 nets incrementally after one round of diodes and was still routing after 25 minutes (run demod-r4), so it
-# is off too and the detailed-route stage repairs antennas on the real wires. The detailed router stops after 20
+# is off too and the detailed-route stage repairs antennas on the real wires. The detailed router stops after 30
 # iterations, so that a congested route ends with its markers counted rather than running on.
 set global_route_repair 0
 set antenna_iterations 0
-set detail_route_iterations 20
+set detail_route_iterations 30
+
+# Repair on the routed database
+# Placement-time repair sized the long nets for shorter routes than the router gave them (run demod-r4: 460 slew
+# and 195 capacitance misses, setup -4.304 ns and recovery -1.400 ns at slow), so the top repairs again on its
+# extracted routes before it is final (flow/route_repair.tcl).
+set route_repair_hold_margin 0.05
