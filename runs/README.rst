@@ -146,6 +146,8 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
 - `engine-f1 <engine-f1.rst>`_: the engine from synthesis to sign-off.
 - `demod-r1 <demod-r1.rst>`_: the top's clock tree and a global route that did not converge.
 - `engine-f2 <engine-f2.rst>`_: the engine routed again, the same figures, and the gatesim fix.
+- `engine-f3 <engine-f3.rst>`_: the engine signed off, after a bench check that the control-logic mutant bar asked
+  for.
 - `demod-g1 <demod-g1.rst>`_: the floorplan study at global route that moved the north engines and the sample SRAM (best of ten runs shown).
 - `demod-r2 <demod-r2.rst>`_: the top on the new floorplan through global route.
 - `demod-r4 <demod-r4.rst>`_: the top through detailed routing, GDS and its first sign-off run, with the own

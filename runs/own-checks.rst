@@ -1,7 +1,7 @@
 Own checks shown failing
 ========================
 
-Each check that the project writes was run once on a bad input and failed. The bad inputs were made by hand in scratch folders under build/ and are not committed. This record says what was changed and what the check printed.
+Each check that the project writes was run once on a bad input and failed. The bad inputs were made by hand in scratch folders, under build/ or outside the checkout, and are not committed. This record says what was changed and what the check printed.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +37,6 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - ``flow/gds.py`` (missing layout)
      - The top's GDS written without the engine's GDS (``-rd blocks=""``), after the change that lets the SRAMs' leaf cells that are empty in the kit's own GDS pass (run demod-r4)
      - "gds: ERROR cell hyp_engine has no layout", exit 1
+   * - Testbench, window read after a core reset during an attempt (runs ``test=reset_attempt`` and ``test=resets``)
+     - A copy of the RTL outside the checkout with the reset taken off ``req_valid`` in ``hyp_engine``, so that a request valid that is high when the reset arrives stays high behind the closed clock gate
+     - "rst_n during an attempt: window cell 00000841 answered timed out, expected OKAY with the core idle and no engine request since the reset" and BENCH FAIL in ``test=reset_attempt`` and in ``test=resets`` with seed 1. With seed 2 the core reset falls before the engines' first request and the read is served

@@ -1901,6 +1901,23 @@ module demod_tb;
       fail($sformatf("%s: window cell %h answered %s with %h, expected OKAY and %h", when, window_cell, response_name(response), data, window_settled));
   endtask
 
+  // Read the window after a core reset
+  // A request valid that the reset left high would hold the readout port closed until the next START.
+  task automatic expect_window_served(string when);
+    logic [31:0] data;
+    int response;
+    int latency;
+    longint valid_edge;
+    int window_cell;
+    window_cell = random_range(0, CELLS - 1);
+    axi_read(16'h4000 + 16'(4 * window_cell), data, response, latency, valid_edge);
+    if (response != OKAY)
+      fail($sformatf("%s: window cell %h answered %s, expected OKAY with the core idle and no engine request since the reset",
+                     when, window_cell, response_name(response)));
+    else
+      note($sformatf("%s: window cell %h served, rvalid %0d reg_clk cycles after the address", when, window_cell, latency));
+  endtask
+
   // Run one transfer and assert resets a number of cycles into it
   task automatic reset_in_transfer(int kind, bit core, bit regs, int offset, int window_cell, logic [31:0] window_settled);
     logic [31:0] data;
@@ -2089,6 +2106,7 @@ module demod_tb;
     expect_state("rst_n during an attempt: acquiring", 2);
     pulse_resets(1'b1, 1'b0, 4, random_range(0, 1));
     after_reset("rst_n during an attempt", 1'b1, 1'b0, -1, 32'h0);
+    expect_window_served("rst_n during an attempt");
   endtask
 
   //--------------------------------------------------------------------------
@@ -2166,6 +2184,7 @@ module demod_tb;
     pulse_resets(1'b1, 1'b0, 4, random_range(0, 1));
     clk_cycles(4);
     expect_core_cleared("rst_n during an attempt");
+    expect_window_served("rst_n during an attempt");
     start_attempt("after rst_n", -1, n0);
     clk_cycles(1500);
     expect_state("after rst_n: acquiring", 2);
