@@ -151,7 +151,9 @@ build/demod/routed.odb: build/demod/global_route.odb build/demod/stamps/detail_r
 	rm -f build/demod/final.def build/demod/final.v build/demod/final.spef
 
 build/demod/final.odb build/demod/final.def &: build/demod/routed.odb build/demod/stamps/route_repair
-	$(call openroad,route_repair,demod,,,$(route_threads_demod))
+	$(call openroad,route_repair,demod,PART=extract,_extract)
+	$(call openroad,route_repair,demod,PART=hold,_hold)
+	$(call openroad,route_repair,demod,PART=final,_final,$(route_threads_demod))
 
 # GDS from the final DEF, the kit's cells and SRAMs and, at the top, the engine's own GDS
 build/%/final.gds: build/%/final.def build/%/stamps/gds $$(gds_blocks_$$*) $$(gds_lefs_$$*)

@@ -1,35 +1,31 @@
-# Repair on the routed database: an engineering change order on extracted parasitics
-
-# Slew, capacitance, setup and hold are repaired on the parasitics of the real routes, the cells that the repair
-# adds or resizes are legalized with every other cell held in place, and only the nets whose pins changed or moved
-# are routed again, globally and then in detail. The stage ends as the detailed-route stage does: fill, the final
-# database, netlist and extracted parasitics.
+# Repair on the routed database
 
 set stage route_repair
 set ::clock_tree_built 1
 source flow/load.tcl
-load_checkpoint routed {slow fast}
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
-set block [ord::get_db_block]
+# Sessions: extract, hold at the fast corner, then the slow corner's repairs and the routes
+# Extraction rewrites the wires that it reads, and the detailed router then refuses their off-grid ends at the SRAM
+# pins (DRT-1010), so no session extracts before it routes. Hold is repaired with the fast corner alone, because
+# with both corners loaded reg_clk, a generated clock, carries the slow corner's latency at the fast one and shows
+# hold misses of up to 1.8 ns that sign-off, one corner at a time, does not see.
+set part $::env(PART)
 
-# Extract the routed wires, one extraction at the rules' nominal corner for both library corners
 proc extract_routes {name} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
   write_spef $::build/$name.spef
-  foreach corner [get_scenes] {
-    read_spef -corner $corner $::build/$name.spef
-  }
 }
-extract_routes route_repair_routed
-report_corner_slack route_repair_before
 
-# Note each net's pins and each cell's place and master, to find the nets whose wires the repair breaks
+if {$part eq "extract"} {
+  read_db $build/routed.odb
+  read_libraries {slow}
+  extract_routes routed
+  progress "extracted the routed database to $build/routed.spef"
+  exit
+}
+
+# Pins of each net, place and master of each cell
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -43,72 +39,116 @@ proc net_pins {net} {
 proc cell_state {inst} {
   return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
+proc snapshot {} {
+  set block [ord::get_db_block]
+  set ::pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::pins_before [$net getName] [net_pins $net]
+    }
+  }
+  set ::cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::cells_before [$inst getName] [cell_state $inst]
+  }
 }
 
-# Repair
-# Fill comes out first so that new and resized cells find room, and every cell that is there now is locked while
-# the detailed placer legalizes, so that only new and resized cells move.
-remove_fillers
+# Legalize new and resized cells, then release the nets they break
+# Unchanged cells are locked, so that only new and resized cells move. A net loses its wires when its pins changed
+# or one of its cells moved or changed master.
+proc legalize_and_release {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before [$inst getName]]
+        && [dict get $::cells_before [$inst getName]] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne [cell_state $inst]} {
+      lappend moved $inst
+    }
+  }
+  set dirty [dict create]
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      dict set dirty $name $net
+    }
+  }
+  set wires 0
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  progress "[llength $moved] cells new, moved or resized; [dict size $dirty] nets changed, $wires of them lost their wires"
+}
+
+if {$part eq "hold"} {
+  read_db $build/routed.odb
+  read_libraries {fast}
+  read_sdc constraints/${level}_func.sdc
+  source $platform/setRC.tcl
+  read_spef $build/routed.spef
+  set_dont_use $dont_use
+  report_corner_slack route_repair_fast_before
+  set_routing_layers -signal $signal_layers
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  snapshot
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $route_repair_hold_margin -match_cell_footprint -verbose
+  legalize_and_release
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_repair_hold_congestion.rpt
+  report_corner_slack route_repair_fast
+  save_checkpoint route_repair_hold
+  exit
+}
+
+# The final session: the slow corner's repairs, then the routes
+read_db $build/route_repair_hold.odb
+read_libraries {slow}
+read_sdc constraints/${level}_func.sdc
+source $platform/setRC.tcl
+read_spef $build/routed.spef
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+report_corner_slack route_repair_slow_before
+
 global_route -start_incremental
+snapshot
 repair_design -match_cell_footprint
 repair_timing -setup -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $route_repair_hold_margin -match_cell_footprint -verbose
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]
-      && [dict get $cells_before [$inst getName]] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net whose pins changed or whose cells moved or changed master
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    lappend moved $inst
-  }
-}
-set dirty [dict create]
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set dirty $name $net
-  }
-}
-set wires 0
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
-}
-progress "[llength $moved] cells new, moved or resized; [dict size $dirty] nets to route again, $wires of them had wires"
-global_route -end_incremental -congestion_report_file $build/reports/route_repair_congestion.rpt
+legalize_and_release
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_repair_congestion.rpt
 
 # Route the changed nets in detail, and repair what they break of the antenna rules
 set route_args {}
@@ -143,8 +183,9 @@ write_def $build/final.def
 write_verilog $build/final.v
 progress "wrote $build/final.odb, final.def and final.v"
 
-# Time on the extracted routes after the repair
+# Time on the extracted routes after the repair, at the slow corner
 extract_routes final
+read_spef $build/final.spef
 report_corner_slack route_repair
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   > $build/reports/route_repair_worst.txt

@@ -99,6 +99,16 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 0
      - 0
      - 220,466
+   * - engine-f3
+     - engine
+     - 238413d
+     - sign-off, PASS
+     - +2.009
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 220,466
    * - demod-g1
      - demod
      - e985635
