@@ -149,6 +149,16 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 1,972
      - 1,871
      - 3,776,631
+   * - demod-r5
+     - demod
+     - 5d07dab
+     - sign-off run (extracted), OPEN
+     - -3.238
+     - -126.7
+     - -0.005
+     - 368
+     - 0
+     - 3,782,711
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -162,6 +172,8 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
 - `demod-r2 <demod-r2.rst>`_: the top on the new floorplan through global route.
 - `demod-r4 <demod-r4.rst>`_: the top through detailed routing, GDS and its first sign-off run, with the own
   checks on the final files.
+- `demod-r5 <demod-r5.rst>`_: the global router's adjustments that laid wires across the banks, the repair
+  stage on the routed top, and the top's first sign-off run with routing, DRC and LVS clean.
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.

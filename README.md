@@ -2,31 +2,31 @@
 
 The VL-SNR header acquisition and spread-frame demodulator of a DVB-S2X mobile satellite terminal chip, implemented RTL to GDS in IHP SG13G2 at 115.2 MHz. It searches the 990-symbol extended header over 64 timing offsets and 64 frequency hypotheses with four copies of one hardened hypothesis engine, 4,096 accumulator cells in eight two-port banks behind a fixed-rotation crossbar, then tracks and demodulates the spread frame and sends soft bits to the LDPC decoder. Control is AXI4-Lite on a 57.6 MHz register clock gated from the core clock.
 
-<img src="doc/images/demod_routed.png" alt="Routed block: the north engines at the north edge with the control strip under them, eight banks around the crossbar channel with the three bank gaps, the south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east and the keep-out at the north-east corner" width="640">
+<img src="doc/images/demod_routed.png" alt="Routed block: the north engines at the north edge with the control strip under them, eight banks around the crossbar channel with the wires in the three bank gaps, the south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east and the keep-out at the north-east corner" width="640">
 
-The routed block (run demod-r4): the two north engines at the north edge with the control strip under them, the eight accumulator banks facing each other across the crossbar channel with the wires of the three bank gaps, the two south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east, and the keep-out hatched at the north-east corner. Metal5 is drawn over the other layers. The placed pictures are doc/images/demod_placed.png and doc/images/engine_placed.png, and the routed engine doc/images/engine_routed.png.
+The routed block (run demod-r5): the two north engines at the north edge with the control strip under them, the eight accumulator banks facing each other across the crossbar channel, with the wires that cross the bank rows in the three gaps, the two south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east, and the keep-out hatched at the north-east corner. Metal5 is drawn over the other layers. The placed pictures are doc/images/demod_placed.png and doc/images/engine_placed.png, and the routed engine doc/images/engine_routed.png.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The engine has been through the whole flow, and `signoff` passes every check that applies but the control-logic mutant bar (13 of 20 against 70%). The top has been through every stage once, to GDS and a whole `signoff` run (run demod-r4, commit cc99daa), without any repair after routing: its routing leaves shorts where wires cross two banks outside a gap, and its timing, slew and capacitance miss; every miss is a row of `signoff/pending`. Figures come from the runs named in the last column (see [runs/README.rst](runs/README.rst)) and the commits those records give.
+The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3). The top goes through every stage with make, a repair stage on its routed database included, and its whole `signoff` run gives SIGNOFF OPEN (run demod-r5, commit 5d07dab): 26 checks pass, routing, DRC, LVS and the level check among them, and four stay open on setup and recovery at the slow corner, slew and capacitance, the clock slew at typ and nine antenna nets. Every open item is a row of `signoff/pending` with its figure. Figures come from the runs named in the last column (see [runs/README.rst](runs/README.rst)) and the commits those records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +2.009 ns signed off (extracted, every corner and mode); top -4.304 ns at sign-off (216 endpoints), -0.017 ns after the tree | engine-f2, demod-r4 |
-| Hold at slow and fast, 50 ps | met | engine +0.039 ns; top -0.375 ns at slow and -0.331 ns at fast at sign-off, no repair after routing | engine-f2, demod-r4 |
-| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; its 150 registers balanced to the free registers within 0.03 ns | demod-r4 |
-| Scan shift clock | 40 ns | the engine's two chains and the top's eight (1,044 or 1,045 flops each, with 12 lockup latches) flush in shift at 40 ns on the final netlists | demod-r4 |
-| Port budgets | samples 3.5, soft bits 4.8, irq 4.3, AXI 7.8 ns | `sdc`, `constrained` and `exceptions` pass at both levels; in flat timing on the final files the engines' budgets miss (`rst_n` and `cfg_` inputs up to 7.66 ns against 3.5 ns) | engine-f2, demod-r4 |
-| Starting utilization | 52% | engine 52.0%; top 51.8% flat, keep-out excluded | demod-r4 |
-| Outline | 1.6:1, fixed at RTL freeze | 3152 x 1970 um (6.21 mm2), keep-out 788 x 788 um at the north-east corner | demod-r4 |
-| Channels between partitions | at most 40 um | 39.84 um between the engines of each row | demod-r4 |
-| Bank read latency | six cycles from every bank | checked at the ports for all 32 engine-bank pairs by the bench run `test=latency`; flat timing on the final files gives request setup down to -1.508 ns and return setup at least +0.090 ns ([latency table](doc/handoff/latency_table.rst)) | bench, demod-r4 |
+| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +2.009 ns, signed off; top -3.238 ns at slow (184 endpoints), +1.342 ns at typ, +2.151 ns at fast, and recovery -2.931 ns at slow | engine-f3, demod-r5 |
+| Hold at slow and fast, 50 ps | met | engine +0.039 ns; top +0.112 ns at slow, -0.005 ns at fast on one engine output | engine-f3, demod-r5 |
+| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; its 150 registers balanced to the free registers within 0.03 ns | demod-r5 |
+| Scan shift clock | 40 ns | the engine's two chains and the top's eight (1,044 or 1,045 flops each, with 12 lockup latches) flush in shift at 40 ns on the final netlists; shift setup +17.335 ns | demod-r5 |
+| Port budgets | samples 3.5, soft bits 4.8, irq 4.3, AXI 7.8 ns | `sdc`, `constrained` and `exceptions` pass at both levels; in flat timing the engines' input budgets miss (`cfg_` up to 7.228 ns and `rst_n` up to 7.156 ns against 3.5 ns at slow) | engine-f3, demod-r5 |
+| Starting utilization | 52% | engine 52.0%; top 51.8% flat, keep-out excluded | demod-r5 |
+| Outline | 1.6:1, fixed at RTL freeze | 3152 x 1970 um (6.21 mm2), keep-out 788 x 788 um at the north-east corner | demod-r5 |
+| Channels between partitions | at most 40 um | 39.84 um between the engines of each row | demod-r5 |
+| Bank read latency | six cycles from every bank | checked at the ports for all 32 engine-bank pairs by the bench run `test=latency`; flat timing on the final files: every pair meets setup and hold, request setup at least +2.176 ns and return setup +0.227 ns ([latency table](doc/handoff/latency_table.rst)) | bench, demod-r5 |
 | Throughput | one segment in 1,024 cycles | `FIGURE segment_cycles 1024` | bench `test=workload` |
-| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.265%, added 0.303% | engine-f2, demod-r4 |
-| DRC and LVS | clean | engine clean; top 22 DRC markers and one supply short in LVS, at the routes over banks B1 and B5 | engine-f2, demod-r4 |
-| Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,746 (25,144) | engine-f2, demod-r4 |
+| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.262%, added 0.300% | engine-f3, demod-r5 |
+| DRC and LVS | clean | clean at both levels | engine-f3, demod-r5 |
+| Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,746 (25,144) | engine-f3, demod-r5 |
 
-Closed: the specification, interface and review documents, with the five cases of the plan's second review (R14 to R18); the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.8% of lines and 99.2% of branches, in CI; top mutants 27 of 30 and 17 of 20 in control); the flow through every stage at both levels, with the engine signed off but for its mutant bar; the scan flush of both levels' final netlists. Open, with their figures in `signoff/pending`: the engine's control-logic mutant bar (the seven survivors cannot be seen at the ports); at the top, a repair stage after routing, the routes that cross banks B1 and B5 outside a gap (shorts, DRC and LVS), antennas on two nets, the clock slew at typ, the engines' port budgets and boundary skew, and the latency table. Known weaknesses, listed in runs/demod-r4.rst: hold repair at the tree runs with both corners loaded and repairs false fast-corner misses on `reg_clk` paths; the tree's insertion delay is about 4.4 ns at slow; the engines' request and return pins lie away from their bank gaps, and moving them shifted the overflow rather than removing it. The figures are from commit cc99daa and the runs named above.
+Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off; at the top, routing, DRC, LVS, the drop, the scan flush, the latency table and the floorplan, pin and clock-boundary targets. Open, with their figures in `signoff/pending`: at the top, setup and recovery at the slow corner, slew and capacitance on long nets, nine antenna nets, the clock slew at typ on the leaves of one tree buffer, one port register's clock skew, and the engines' input budgets in flat timing. Known weaknesses, listed in runs/demod-r5.rst: the repair after routing sizes the nets it creates by wire-load models, and its fanout buffers drive long routes; the clock tree's insertion delay is about 4.3 ns at slow; hold repair at the tree still runs with both corners loaded. The figures are from commit 5d07dab and the runs named above.
 
 ### RTL freeze
 
@@ -39,7 +39,7 @@ The RTL is frozen at this point. It has the planned hypothesis count of 16, and 
 | `make ci` | The test command: the checks that CI runs (about 20 minutes on 15 cores) |
 | `make engine` | Engine: synthesis, floorplan, scan flops, power grid, placement and its abstract and timing views |
 | `make demod` | Assembled block through placement, on the engine's views |
-| `make engine-final`, `make demod-final` | A level through routing and its GDS |
+| `make engine-final`, `make demod-final` | A level through routing, at the top the repair on the routed database, and its GDS |
 | `make signoff` | Both levels to GDS, `signoff run` at each level, and the project's own checks |
 | `make handoff` | Collects the hand-off views in build/handoff/: GDS, netlists, SPEF, SDC, the engine's LEF and Liberty, and the edge pin orders |
 | `make images`, `make images-routed` | Layout pictures of the placed and of the routed levels in doc/images/ |
