@@ -183,6 +183,19 @@ What is next
 - The clock slew at typ: one level-6 tree buffer stands north of the north bank row and drives its leaves in the
   channel through the second gap.
 
+Probe: stronger buffers in the repair
+-------------------------------------
+
+After the run, the slow-corner session was run again through make on the same routed database with buf_1 and
+buf_2 kept out of repair, margins of 30% on slew and capacitance, and two antenna rounds. repair_design then found
+297 slew and 288 capacitance misses (94 and 80 before) and inserted 224 buffers in 454 nets, and the router ended
+with 0 markers. The first antenna round stopped on DRT-0352 (input route guides are congested) until
+``repair_antennas`` was given ``-allow_congestion``; with it, two rounds left 2 nets over the ratio. Timing came
+out worse by the flow's own extraction at slow: setup -3.647 ns (TNS -392.8 ns) against -2.415 ns (TNS -108.6 ns)
+for the committed stage, and slews up to 6.98 ns. With the two small buffers kept out, repair_design took the
+delay cell sg13g2_dlygate4sd3_1 as a buffer 216 times, on the reset tree as well. The change was not kept. Keeping
+the delay cells out of repair_design, and judging its new nets on real routes, are the next steps.
+
 Known weaknesses
 ----------------
 
