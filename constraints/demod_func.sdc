@@ -54,6 +54,13 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# Engine input budgets
+# An engine registers every input at its side, so its timing view asks the top only for the setup of that flop.
+# The specification gives the top 3.5 ns from its own register to an engine input (Engine port budgets), counted
+# from the mean clock arrival, so this bound leaves the launching register's clock latency out.
+set_max_delay -ignore_clock_latency 3.5 -to [get_pins {g_engine*.u_engine/rst_n g_engine*.u_engine/ret_data*
+  g_engine*.u_engine/corr_* g_engine*.u_engine/cfg_* g_engine*.u_engine/eng_start g_engine*.u_engine/eng_abort}]
+
 # Port budgets on reg_clk
 set outside [at_mean_arrival reg_clk]
 

@@ -26,6 +26,85 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 estimate_parasitics -placement
 
+# Repeat the tree's nets whose driver stands far from its loads and whose slew is high
+# Legalization moves a tree buffer whose place falls in a macro to the macro's edge, up to a few hundred um from the
+# loads that it was meant to sit among, and the route round the macro then breaks the clock slew limit (run
+# demod-r5: 528 ps at typ on the pins of one such net, and a port register 0.66 ns late behind it). Where the
+# level asks, a net whose loads lie over clock_far_loads_um from its driver and see over clock_repeat_slew_ns at
+# the slow corner gets a buffer at the loads' centre, and one more halfway where the rest stays long. Each
+# repeater delays its branch, so the slew bound keeps them to the nets that need them.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "no driver on [[$iterm getNet] getName]"
+}
+proc repeat_clock_net {net load x y} {
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+    -location [list $x $y] -buffer_name clock_repeater
+  set repeater [driver_of $load]
+  [$load getNet] setSigType CLOCK
+  return $repeater
+}
+if {[info exists clock_far_loads_um]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repeaters 0
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads $iterm
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set distance [expr {(max(0, $x0 - $dx, $dx - $x1) + max(0, $y0 - $dy, $dy - $y1)) / double($dbu)}]
+    if {$distance <= $clock_far_loads_um} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {![llength $sta_net]} {
+      error "no timing net for [$net getName]"
+    }
+    set slew 0.0
+    foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew <= $clock_repeat_slew_ns} continue
+    lappend far [list $sta_net [lindex $loads 0] $xs $ys $dx $dy]
+  }
+  foreach item $far {
+    lassign $item sta_net load xs ys dx dy
+    set cx [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+    set cy [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+    set near [repeat_clock_net $sta_net $load $cx $cy]
+    incr repeaters
+    set rest [expr {abs($cx - $dx / double($dbu)) + abs($cy - $dy / double($dbu))}]
+    if {$rest > 2 * $clock_far_loads_um} {
+      repeat_clock_net $sta_net [$near findITerm A] [expr {($cx + $dx / double($dbu)) / 2}] [expr {($cy + $dy / double($dbu)) / 2}]
+      incr repeaters
+    }
+  }
+  estimate_parasitics -placement
+  progress "$repeaters repeaters on [llength $far] clock nets whose loads lie over $clock_far_loads_um um from their\
+    driver and see over $clock_repeat_slew_ns ns"
+}
+
 # Find the clock gate above each register, or none
 # The tree builder hangs every clock gate on its macro tree, as deep as the free registers, and builds the gated
 # branch below it, so each gated branch arrives later or earlier than the free registers by up to a few ns.
@@ -120,6 +199,20 @@ report_corner_slack cts_before_repair
 # Repair setup at the slow corner and hold at both, with the fast corner loaded beside the slow one
 # so that a hold buffer never takes setup slack that the slow corner needs.
 repair_timing -setup -hold -hold_margin 0.05 -match_cell_footprint -verbose
+
+# Where the level asks, take out the rebuffer chains and repair setup again without buffering, then hold
+# The list is never empty here: remove_buffers with no names strips every buffer, the tree's too.
+if {[info exists remove_rebuffer_chains] && $remove_rebuffer_chains} {
+  set chained [rebuffer_chains]
+  progress "[llength $chained] rebuffer cells in chains"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    report_corner_slack cts_without_chains
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split" -match_cell_footprint -verbose
+    repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

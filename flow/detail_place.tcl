@@ -7,7 +7,7 @@ set_dont_use $dont_use
 
 # Repair slew, capacitance and fanout on placement parasitics
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint {*}$repair_design_margins
 global_connect
 
 # Legalize

@@ -27,7 +27,30 @@ proc load_checkpoint {stage {corners slow} {mode func}} {
   read_db $::build/$stage.odb
   read_libraries $corners
   read_sdc constraints/${::level}_$mode.sdc
+  set_wire_estimates
+}
+
+# Margins that a level gives repair_design on the limits of slew and capacitance
+if {![info exists repair_design_margins]} {
+  set repair_design_margins {}
+}
+
+# Wire resistance and capacitance for the estimates, the platform's figures scaled where the level asks
+# A level's placement_wire_scale {R C} multiplies the signal wire figures that placement estimates use. Clock wires
+# and the layer figures of global-route estimates keep the platform's.
+proc set_wire_estimates {} {
   source $::platform/setRC.tcl
+  if {![info exists ::placement_wire_scale]} {
+    return
+  }
+  set channel [open $::platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> r c]} {
+    error "no signal wire figures in $::platform/setRC.tcl"
+  }
+  lassign $::placement_wire_scale r_scale c_scale
+  set_wire_rc -signal -resistance [expr {$r * $r_scale}] -capacitance [expr {$c * $c_scale}]
 }
 
 proc save_checkpoint {stage} {
@@ -100,4 +123,33 @@ proc report_corner_slack {name} {
     progress "$scene: setup wns [dict get $figures ${scene}_setup_wns] ns, tns [dict get $figures ${scene}_setup_tns] ns, hold wns [dict get $figures ${scene}_hold_wns] ns"
   }
   return $figures
+}
+
+# Buffers of the resizer's setup repair that form chains
+# Setup repair can string dozens of rebuffer cells in a row on a side path and then miss on that path. A rebuffer
+# cell belongs to a chain when another one drives it or is its only load.
+proc rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set linked 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set linked 1
+      }
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      set linked 1
+    }
+    if {$linked} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
 }

@@ -109,7 +109,7 @@ if {$part eq "hold"} {
   read_db $build/routed.odb
   read_libraries {fast}
   read_sdc constraints/${level}_func.sdc
-  source $platform/setRC.tcl
+  set_wire_estimates
   read_spef $build/routed.spef
   set_dont_use $dont_use
   report_corner_slack route_repair_fast_before
@@ -128,11 +128,68 @@ if {$part eq "hold"} {
   exit
 }
 
+# Delay the clock of port registers that the tree clocks early
+# Port budgets count from the registers' mean clock arrival (the SDC's at_mean_arrival), so a port register clocked
+# early loses as much of its port path's setup margin (sample counter flops 0.57 ns ahead of the mean on the tree of
+# run demod-r6). Each register on a port path of clk more than limit ns ahead of the mean gets buffers on its clock
+# pin, one at a time and shared with the early port registers of its leaf net, until the earliest of them lies
+# within half of that. The mean is the one that the SDC's helper measures.
+proc balance_port_registers {limit} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {[dict size $means] != 1} {
+    error "balance_port_registers: one corner expected, got [dict keys $means]"
+  }
+  set mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    if {[regexp {^(clk|rst_n|reg_rst_n|scan_en|test_mode|s_axi_.*)$} [get_full_name $port]]} continue
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  set ends [concat \
+    [lmap path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {get_property $path endpoint}] \
+    [lmap path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {get_property $path startpoint}]]
+  foreach pin $ends {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {[llength $clock_pin]} {
+      dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  set groups {}
+  dict for {name pin} $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $mean - $limit} {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set buffers 0
+  dict for {net group} $groups {
+    set before [tcl::mathfunc::min {*}[lmap pin $group {get_property $pin arrival_max_rise}]]
+    set earliest $before
+    for {set step 0} {$step < 10 && $earliest < $mean - $limit / 2} {incr step} {
+      set net [get_nets -of_objects [lindex $group 0]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $group -buffer_name port_clock_delay
+      set clock_net [[sta::sta_to_db_pin [lindex $group 0]] getNet]
+      $clock_net setSigType CLOCK
+      incr buffers
+      set earliest [tcl::mathfunc::min {*}[lmap pin $group {get_property $pin arrival_max_rise}]]
+    }
+    progress [format "%d port registers on %s from %.3f to %.3f ns against a mean of %.3f" [llength $group] \
+      [get_full_name [get_nets -of_objects [lindex $group 0]]] $before $earliest $mean]
+  }
+  progress "$buffers buffers delay the clock of [dict size $pins] port registers' early ones ([dict size $groups] leaf nets)"
+}
+
 # The final session: the slow corner's repairs, then the routes
 read_db $build/route_repair_hold.odb
 read_libraries {slow}
 read_sdc constraints/${level}_func.sdc
-source $platform/setRC.tcl
+set_wire_estimates
 read_spef $build/routed.spef
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
@@ -144,10 +201,56 @@ report_corner_slack route_repair_slow_before
 
 global_route -start_incremental
 snapshot
-repair_design -match_cell_footprint
-repair_timing -setup -match_cell_footprint -verbose
+# Port registers more than 0.25 ns ahead of the mean, against sign-off's bound of 0.5 ns for a block with macros
+balance_port_registers 0.25
+# Nets that the repair creates have no extracted parasitics, and the resizer counts only their pins. A level can
+# keep weak cells out of repair_design, so that a new buffer can drive the route it gets, and keep setup repair to
+# moves that make no new net (route_repair_setup_args).
+if {[info exists route_repair_dont_use]} {
+  set_dont_use $route_repair_dont_use
+}
+repair_design -match_cell_footprint {*}$repair_design_margins
+set setup_args {}
+if {[info exists route_repair_setup_args]} {
+  set setup_args $route_repair_setup_args
+}
+repair_timing -setup -match_cell_footprint -verbose {*}$setup_args
+if {[info exists route_repair_dont_use]} {
+  unset_dont_use $route_repair_dont_use
+  set_dont_use $dont_use
+}
 repair_timing -hold -hold_margin $route_repair_hold_margin -match_cell_footprint -verbose
 legalize_and_release
+
+# Route again, from the global route up, the nets that the detailed-route stage left with markers
+# Their guides led them where the detailed router found no legal way, as for one net that the global router took
+# through the Metal4 obstruction near the edge of a bank in run demod-r6. Reconnecting a pin makes the incremental
+# global route take the net afresh.
+set marked {}
+if {[file exists $build/reports/detail_route_drc.rpt]} {
+  set channel [open $build/reports/detail_route_drc.rpt]
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {$name ni {VDD VSS} && $name ni $marked} {
+      lappend marked $name
+    }
+  }
+  close $channel
+}
+foreach name $marked {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+progress "[llength $marked] nets with markers after detailed routing routed again: $marked"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_repair_congestion.rpt
 
 # Route the changed nets in detail, and repair what they break of the antenna rules
@@ -156,9 +259,12 @@ if {[info exists detail_route_iterations]} {
   lappend route_args -droute_end_iter $detail_route_iterations
 }
 detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1 {*}$route_args
-if {[check_antennas]} {
-  progress "antenna repair"
-  repair_antennas sg13g2_antennanp
+# At most three antenna rounds. Without -allow_congestion the diodes' incremental global route stopped on the
+# congested guides (DRT-0352), and one round left 9 nets over the ratio (run demod-r5).
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas]} break
+  progress "antenna repair round $round"
+  repair_antennas sg13g2_antennanp -allow_congestion
   detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1 {*}$route_args
 }
 tee -file $build/reports/route_repair_antennas.txt {

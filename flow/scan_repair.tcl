@@ -14,7 +14,7 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint {*}$repair_design_margins
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -40,18 +40,49 @@ set clock_ndr 0
 set place_density 0.65
 set global_place_args {-timing_driven -routability_driven}
 
-# First full pass
-# Timing repair on the overflowing global route was still in its first iteration after 95 minutes (run demod-r2),
-# so the top leaves it off and takes its misses to the routed database. Antenna repair at global route rerouted
-# 842 nets incrementally after one round of diodes and was still routing after 25 minutes (run demod-r4), so it
-# is off too and the detailed-route stage repairs antennas on the real wires. The detailed router stops after 30
-# iterations, so that a congested route ends with its markers counted rather than running on.
+# Repair before routing
+# Timing repair on the global route was still in its first iteration after 95 minutes (run demod-r2), and its
+# repair_design alone ran over 20 minutes without finishing an iteration at an overflow of 381 (a probe of run
+# demod-r6), so the top leaves it off and takes its misses to the routed database. Antenna repair at global route
+# rerouted 842 nets incrementally after one round of diodes and was still routing after 25 minutes (run
+# demod-r4), so it is off too and the detailed-route stage repairs antennas on the real wires. The detailed router
+# stops after 30 iterations, so that a congested route ends with its markers counted rather than running on.
 set global_route_repair 0
 set antenna_iterations 0
 set detail_route_iterations 30
 
+# Placement estimates, scaled to the extracted routes
+# On the routed top of run demod-r5, extraction gave nets of over 1 mm 1.36 times the placement estimate's wire
+# capacitance (median; 1.5 summed over 381 nets), against 1.07 on nets under 50 um. Long nets bind timing and
+# slew, so placement estimates take 1.4 on capacitance and 1.25 on resistance, for the routes' detours. The
+# global-route estimate keeps the platform's figures: it gave long nets 1.38 times too little capacitance but short
+# ones 1.6 times too much, and scaling it made the top read -3.65 ns at global route.
+set placement_wire_scale {1.25 1.4}
+
+# Margins on the Liberty limits of 2.5 ns slew and 0.6 pF, which left long nets driven by single-strength buffers
+# that the routes then took over the limits (run demod-r5: 391 slew and 169 capacitance pins after routing)
+set repair_design_margins {-slew_margin 30 -cap_margin 20}
+
+# Setup repair at the tree strung up to 19 rebuffer cells in a row on a side path of the sample counter (a probe of
+# run demod-r6 with the scaled estimates); removing the 39 chained ones and repairing again without buffering took
+# that probe's slow slack from -0.379 to -0.154 ns.
+set remove_rebuffer_chains 1
+
+# Clock nets whose driver legalization left over 200 um from its loads, and whose loads see over 0.3 ns at the slow
+# corner, get repeaters (flow/cts.tcl). On the tree of run demod-r5 that is 22 nets, among them the two behind its
+# slew and port skew misses (41 buffers). Repeating every net over 200 um put 162 buffers on the tree of a probe of
+# run demod-r6, up to four in a row, and the sample counter's flops then took their clock 0.64 ns ahead of the
+# registers' mean, which cost its input path as much.
+set clock_far_loads_um 200
+set clock_repeat_slew_ns 0.3
+
 # Repair on the routed database
 # Placement-time repair sized the long nets for shorter routes than the router gave them (run demod-r4: 460 slew
 # and 195 capacitance misses, setup -4.304 ns and recovery -1.400 ns at slow), so the top repairs again on its
-# extracted routes before it is final (flow/route_repair.tcl).
+# extracted routes before it is final (flow/route_repair.tcl). Nets that the repair creates have no parasitics,
+# so in run demod-r5 it put single-strength buffers on 500 fF routes, and rebuffering split routed nets into
+# pieces timed without wires: setup went from -2.191 to -3.238 ns. repair_design there now takes no buffer weaker
+# than buf_4 and no delay cell, and setup repair only sizes and swaps pins.
 set route_repair_hold_margin 0.05
+set route_repair_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+set route_repair_setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
