@@ -243,18 +243,6 @@ if {[llength $banks]} {
 # Bank channel use at cuts between the tap gaps
 # Counts the global routes that cross each cut on Metal3 and Metal5 between the two bank rows, against the tracks
 # in the channel on that layer.
-proc by_distance {y a b} {
-  set da [expr {min(abs($y - [[$a getBBox] yMin]), abs($y - [[$a getBBox] yMax]))}]
-  set db [expr {min(abs($y - [[$b getBBox] yMin]), abs($y - [[$b getBBox] yMax]))}]
-  return [expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}]
-}
-set banks {}
-foreach inst [$block getInsts] {
-  if {[dict exists $sram_macros bank] && [[$inst getMaster] getName] eq [dict get $sram_macros bank]
-      && [string match u_crossbar.* [$inst getName]]} {
-    lappend banks $inst
-  }
-}
 if {[llength $banks]} {
   set south_top [tcl::mathfunc::max {*}[lmap inst $banks {expr {[$inst getOrient] eq "MX" ? [[$inst getBBox] yMax] : [continue]}}]]
   set north_bottom [tcl::mathfunc::min {*}[lmap inst $banks {expr {[$inst getOrient] eq "R0" ? [[$inst getBBox] yMin] : [continue]}}]]
