@@ -35,7 +35,7 @@ cts_inputs = flow/cts.tcl $(openroad_settings) constraints/$*_func.sdc
 scan_repair_inputs = flow/scan_repair.tcl $(openroad_settings) constraints/$*_shift.sdc
 global_route_inputs = flow/global_route.tcl $(openroad_settings) constraints/$*_func.sdc
 detail_route_inputs = flow/detail_route.tcl $(openroad_settings) constraints/$*_func.sdc
-route_repair_inputs = flow/route_repair.tcl $(openroad_settings) constraints/$*_func.sdc
+route_repair_inputs = flow/route_repair.tcl flow/route_fix.tcl $(openroad_settings) constraints/$*_func.sdc
 views_inputs = flow/views.tcl $(openroad_settings) constraints/$*_func.sdc
 
 # The top is floorplanned around the engine's views and cell area
@@ -143,8 +143,9 @@ build/%/global_route.odb: build/%/scan_repair.odb build/%/stamps/global_route
 build/engine/final.odb build/engine/final.def &: build/engine/global_route.odb build/engine/stamps/detail_route
 	$(call openroad,detail_route,engine,,,$(route_threads_engine))
 
-# The top's detailed route is repaired on its extracted parasitics before it is final. The detailed-route stage
-# writes final.*, which this rule keeps as the routed database for the repair stage.
+# The top's detailed route is repaired on its extracted parasitics before it is final, and a net that the repair
+# leaves shorted gets a second route (flow/route_fix.tcl). The detailed-route stage writes final.*, which this rule
+# keeps as the routed database for the repair stage.
 build/demod/routed.odb: build/demod/global_route.odb build/demod/stamps/detail_route
 	$(call openroad,detail_route,demod,,,$(route_threads_demod))
 	mv build/demod/final.odb build/demod/routed.odb
@@ -154,6 +155,7 @@ build/demod/final.odb build/demod/final.def &: build/demod/routed.odb build/demo
 	$(call openroad,route_repair,demod,PART=extract,_extract)
 	$(call openroad,route_repair,demod,PART=hold,_hold)
 	$(call openroad,route_repair,demod,PART=final,_final,$(route_threads_demod))
+	$(call openroad,route_fix,demod,,,$(route_threads_demod))
 
 # GDS from the final DEF, the kit's cells and SRAMs and, at the top, the engine's own GDS
 build/%/final.gds: build/%/final.def build/%/stamps/gds $$(gds_blocks_$$*) $$(gds_lefs_$$*)

@@ -1,0 +1,102 @@
+# Second route of the nets that the repair stage left shorted
+
+# The incremental global route of the repair stage took one net of run demod-r6 twice through the Metal4
+# obstruction near the edge of a bank, where the detailed router could only short it to the SRAM's supply pins.
+# Each such net, driven at one pin and loaded at one other, gets new guides: Metal3 along the load's gcell row to
+# the driver's column, Metal2 along that column to the driver, and Metal1 to Metal3 at both pins' gcells. The
+# detailed router then routes it alone, and the final files and their extraction are written again.
+set stage route_fix
+set ::clock_tree_built 1
+source flow/load.tcl
+read_db $build/final.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set_routing_layers -signal $signal_layers
+
+set marked {}
+set channel [open $build/reports/route_repair_drc.rpt]
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+  if {$name ni {VDD VSS} && $name ni $marked} {
+    lappend marked $name
+  }
+}
+close $channel
+if {![llength $marked]} {
+  progress "no net with markers after the repair stage"
+  exit
+}
+
+# The gcell that holds a point
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc span {lines value} {
+  set low [lindex $lines 0]
+  foreach line $lines {
+    if {$line > $value} {
+      return [list $low $line]
+    }
+    set low $line
+  }
+  error "point $value outside the gcell grid"
+}
+
+foreach name $marked {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]]} {
+    error "$name: a second route takes one driver and one load"
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [[lindex $loads 0] getAvgXY] found lx ly
+  lassign [span $grid_x $dx] dx0 dx1
+  lassign [span $grid_y $dy] dy0 dy1
+  lassign [span $grid_x $lx] lx0 lx1
+  lassign [span $grid_y $ly] ly0 ly1
+  set guides [list \
+    Metal3 [expr {min($lx0, $dx0)}] $ly0 [expr {max($lx1, $dx1)}] $ly1 \
+    Metal2 $dx0 [expr {min($ly0, $dy0)}] $dx1 [expr {max($ly1, $dy1)}]]
+  foreach layer {Metal1 Metal2 Metal3} {
+    lappend guides $layer $dx0 $dy0 $dx1 $dy1 $layer $lx0 $ly0 $lx1 $ly1
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+  foreach {layer x0 y0 x1 y1} $guides {
+    set layer [$tech findLayer $layer]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+}
+progress "[llength $marked] nets with new guides: $marked"
+
+detailed_route -output_drc $build/reports/route_fix_drc.rpt -verbose 1 -droute_end_iter $detail_route_iterations
+set markers 0
+if {[file exists $build/reports/route_fix_drc.rpt]} {
+  set channel [open $build/reports/route_fix_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+progress "$markers routing markers"
+tee -file $build/reports/route_fix_antennas.txt {
+  check_antennas
+}
+
+save_checkpoint final
+write_def $build/final.def
+write_verilog $build/final.v
+progress "wrote $build/final.odb, final.def and final.v"
+
+# Extract the final routes for the hand-off SPEF, after the files are written
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+progress "wrote $build/final.spef"
