@@ -155,8 +155,10 @@ proc balance_port_registers {limit} {
     [lmap path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {get_property $path endpoint}] \
     [lmap path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {get_property $path startpoint}]]
   foreach pin $ends {
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-    if {[llength $clock_pin]} {
+    # Flops only: a clock gate has a clock pin too, and delaying it delays its whole branch
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {[llength $clock_pin] && [llength [get_pins -quiet $cell/D]]} {
       dict set pins [get_full_name $clock_pin] $clock_pin
     }
   }
