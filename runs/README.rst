@@ -159,6 +159,16 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 368
      - 0
      - 3,782,711
+   * - demod-r6
+     - demod
+     - 005a30c, 2bd3657
+     - sign-off run (extracted), OPEN
+     - -1.630
+     - -20.3
+     - -2.375
+     - 655
+     - 0
+     - 3,812,348
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -174,6 +184,9 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
   checks on the final files.
 - `demod-r5 <demod-r5.rst>`_: the global router's adjustments that laid wires across the banks, the repair
   stage on the routed top, and the top's first sign-off run with routing, DRC and LVS clean.
+- `demod-r6 <demod-r6.rst>`_: placement estimates scaled to extraction, the engines' input budgets in the SDC,
+  the tree's repeaters and rebuffer chains, gap buffers for nets across a bank row, and the top's second sign-off
+  run with antennas clean.
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.

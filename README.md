@@ -4,29 +4,29 @@ The VL-SNR header acquisition and spread-frame demodulator of a DVB-S2X mobile s
 
 <img src="doc/images/demod_routed.png" alt="Routed block: the north engines at the north edge with the control strip under them, eight banks around the crossbar channel with the wires in the three bank gaps, the south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east and the keep-out at the north-east corner" width="640">
 
-The routed block (run demod-r5): the two north engines at the north edge with the control strip under them, the eight accumulator banks facing each other across the crossbar channel, with the wires that cross the bank rows in the three gaps, the two south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east, and the keep-out hatched at the north-east corner. Metal5 is drawn over the other layers. The placed pictures are doc/images/demod_placed.png and doc/images/engine_placed.png, and the routed engine doc/images/engine_routed.png.
+The routed block (run demod-r6): the two north engines at the north edge with the control strip under them, the eight accumulator banks facing each other across the crossbar channel, with the wires that cross the bank rows in the three gaps, the two south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east, and the keep-out hatched at the north-east corner. Metal5 is drawn over the other layers. The placed pictures are doc/images/demod_placed.png and doc/images/engine_placed.png, and the routed engine doc/images/engine_routed.png.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3). The top goes through every stage with make, a repair stage on its routed database included, and its whole `signoff` run gives SIGNOFF OPEN (run demod-r5, commit 5d07dab): 26 checks pass, routing, DRC, LVS and the level check among them, and four stay open on setup and recovery at the slow corner, slew and capacitance, the clock slew at typ and nine antenna nets. Every open item is a row of `signoff/pending` with its figure. Figures come from the runs named in the last column (see [runs/README.rst](runs/README.rst)) and the commits those records give.
+The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3), and the engine that the current flow builds is byte-identical to that run's. The top goes through every stage with make, with placement estimates scaled to extraction, the engines' input budgets in its SDC, repeaters on far clock nets, gap buffers for nets that crossed a bank row, a repair stage on its routed database and a second route of a net that the repair left shorted. Its whole `signoff` run (run demod-r6, flow of commit 005a30c with the second route of commit 2bd3657) passes 25 checks, routing, DRC, LVS, antennas and the level check among them, and is open on slack, clocks and electrical: setup -1.630 ns and recovery -0.126 ns at slow, hold misses on clk to `reg_clk` paths in both modes, 91 slew pins, the clock slew at typ on 5 pins and the port skew in shift. The run's verdict read FAIL only because of a pending row for antennas under which nothing failed; the row is gone. Most of the new hold and shift misses come from one step that delayed the register clock gate: commit 0a957b2 fixes it and has not been run. Every open item is a row of `signoff/pending` with its figure. Figures come from the runs named in the last column (see [runs/README.rst](runs/README.rst)) and the commits those records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +2.009 ns, signed off; top -3.238 ns at slow (184 endpoints), +1.342 ns at typ, +2.151 ns at fast, and recovery -2.931 ns at slow | engine-f3, demod-r5 |
-| Hold at slow and fast, 50 ps | met | engine +0.039 ns; top +0.112 ns at slow, -0.005 ns at fast on one engine output | engine-f3, demod-r5 |
-| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; its 150 registers balanced to the free registers within 0.03 ns | demod-r5 |
-| Scan shift clock | 40 ns | the engine's two chains and the top's eight (1,044 or 1,045 flops each, with 12 lockup latches) flush in shift at 40 ns on the final netlists; shift setup +17.335 ns | demod-r5 |
-| Port budgets | samples 3.5, soft bits 4.8, irq 4.3, AXI 7.8 ns | `sdc`, `constrained` and `exceptions` pass at both levels; in flat timing the engines' input budgets miss (`cfg_` up to 7.228 ns and `rst_n` up to 7.156 ns against 3.5 ns at slow) | engine-f3, demod-r5 |
+| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +2.009 ns, signed off; top -1.630 ns at slow (94 endpoints, TNS -20.3 ns), -0.063 ns at typ, +0.892 ns at fast, and recovery -0.126 ns at slow | engine-f3, demod-r6 |
+| Hold at slow and fast, 50 ps | met | engine +0.039 ns; top -0.163 ns at slow, -0.214 ns at typ and -0.162 ns at fast on clk to `reg_clk` paths (at fast also -0.076 ns at an input of engine 1), and -2.375 ns in shift at slow (116 endpoints), all behind the delayed register clock gate | engine-f3, demod-r6 |
+| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; balanced at the tree, but the repair after routing delayed the gate, and its registers arrive 2.39 ns after clk's at slow | demod-r6 |
+| Scan shift clock | 40 ns | the engine's two chains and the top's eight (1,044 or 1,045 flops each, with 12 lockup latches) flush in shift at 40 ns on the final netlists; shift setup +16.751 ns | demod-r6 |
+| Port budgets | samples 3.5, soft bits 4.8, irq 4.3, AXI 7.8 ns | `sdc`, `constrained` and `exceptions` pass at both levels; the top's SDC bounds every engine input to 3.5 ns; in flat timing engine 3's `cfg_` (4.621 ns) and `rst_n` (4.556 ns) and engine 2's `cfg_` (3.503 ns) still miss at slow | engine-f3, demod-r6 |
 | Starting utilization | 52% | engine 52.0%; top 51.8% flat, keep-out excluded | demod-r5 |
 | Outline | 1.6:1, fixed at RTL freeze | 3152 x 1970 um (6.21 mm2), keep-out 788 x 788 um at the north-east corner | demod-r5 |
 | Channels between partitions | at most 40 um | 39.84 um between the engines of each row | demod-r5 |
-| Bank read latency | six cycles from every bank | checked at the ports for all 32 engine-bank pairs by the bench run `test=latency`; flat timing on the final files: every pair meets setup and hold, request setup at least +2.176 ns and return setup +0.227 ns ([latency table](doc/handoff/latency_table.rst)) | bench, demod-r5 |
+| Bank read latency | six cycles from every bank | checked at the ports for all 32 engine-bank pairs by the bench run `test=latency`; flat timing on the final files: requests meet setup and hold in every pair; return setup misses in 20 pairs by up to 0.243 ns at the SRAM read into S4, and return hold at fast in engine 0's 8 pairs by 0.061 ns ([latency table](doc/handoff/latency_table.rst)) | bench, demod-r6 |
 | Throughput | one segment in 1,024 cycles | `FIGURE segment_cycles 1024` | bench `test=workload` |
-| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.262%, added 0.300% | engine-f3, demod-r5 |
-| DRC and LVS | clean | clean at both levels | engine-f3, demod-r5 |
+| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.301%, added 0.339% | engine-f3, demod-r6 |
+| DRC and LVS | clean | clean at both levels | engine-f3, demod-r6 |
 | Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,746 (25,144) | engine-f3, demod-r5 |
 
-Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off; at the top, routing, DRC, LVS, the drop, the scan flush, the latency table and the floorplan, pin and clock-boundary targets. Open, with their figures in `signoff/pending`: at the top, setup and recovery at the slow corner, slew and capacitance on long nets, nine antenna nets, the clock slew at typ on the leaves of one tree buffer, one port register's clock skew, and the engines' input budgets in flat timing. Known weaknesses, listed in runs/demod-r5.rst: the repair after routing sizes the nets it creates by wire-load models, and its fanout buffers drive long routes; the clock tree's insertion delay is about 4.3 ns at slow; hold repair at the tree still runs with both corners loaded. The figures are from commit 5d07dab and the runs named above.
+Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off; at the top, routing, DRC, LVS, antennas, the drop, the scan flush and the floorplan, pin and clock-boundary targets. Open, with their figures in `signoff/pending`: at the top, setup and recovery at slow, hold on clk to `reg_clk` paths in both modes, slew and capacitance on long nets, the clock slew at typ on 5 pins, the port skew of the `reg_clk` registers in shift, the engines' input budgets at engines 2 and 3 in flat timing, and the return paths of the latency table. Known weaknesses, listed in runs/demod-r6.rst: the repair after routing still times the nets it creates without wires; the port-register balancing fix is committed but not run; global route overflow rose to 655 and bank crossings are mended after the global route; hold repair at the tree still runs with both corners loaded. The top's figures are from run demod-r6 (commits 005a30c and 2bd3657), the engine's from run engine-f3.
 
 ### RTL freeze
 
