@@ -169,6 +169,16 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 655
      - 0
      - 3,812,348
+   * - demod-r7
+     - demod
+     - bb0fdf1
+     - sign-off run (extracted), OPEN
+     - -0.979
+     - -17.4
+     - -1.350
+     - 655
+     - 0
+     - 3,812,241
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -187,6 +197,8 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
 - `demod-r6 <demod-r6.rst>`_: placement estimates scaled to extraction, the engines' input budgets in the SDC,
   the tree's repeaters and rebuffer chains, gap buffers for nets across a bank row, and the top's second sign-off
   run with antennas clean.
+- `demod-r7 <demod-r7.rst>`_: the repair after routing again with the port-register balancing kept to flops; the
+  top's sign-off open on slack, clocks and electrical only.
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.

@@ -8,13 +8,13 @@ The routed block (run demod-r6): the two north engines at the north edge with th
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3), and the engine that the current flow builds is byte-identical to that run's. The top goes through every stage with make, with placement estimates scaled to extraction, the engines' input budgets in its SDC, repeaters on far clock nets, gap buffers for nets that crossed a bank row, a repair stage on its routed database and a second route of a net that the repair left shorted. Its whole `signoff` run (run demod-r6, flow of commit 005a30c with the second route of commit 2bd3657) passes 25 checks, routing, DRC, LVS, antennas and the level check among them, and is open on slack, clocks and electrical: setup -1.630 ns and recovery -0.126 ns at slow, hold misses on clk to `reg_clk` paths in both modes, 91 slew pins, the clock slew at typ on 5 pins and the port skew in shift. The run's verdict read FAIL only because of a pending row for antennas under which nothing failed; the row is gone. Most of the new hold and shift misses come from one step that delayed the register clock gate: commit 0a957b2 fixes it and has not been run. Every open item is a row of `signoff/pending` with its figure. Figures come from the runs named in the last column (see [runs/README.rst](runs/README.rst)) and the commits those records give.
+The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3), and the engine that the current flow builds is byte-identical to that run's. The top goes through every stage with make, with placement estimates scaled to extraction, the engines' input budgets in its SDC, repeaters on far clock nets, gap buffers for nets that crossed a bank row, a repair stage on its routed database and a second route of a net that the repair left shorted. Its whole `signoff` run gives SIGNOFF OPEN (run demod-r7, commit bb0fdf1, on the routed database of run demod-r6): 26 checks pass, routing, DRC, LVS, antennas and the level check among them, and three stay open: slack (setup -0.979 ns and recovery -0.099 ns at slow, hold -0.059 ns at fast at one engine input, and hold in shift on the AXI inputs to the `reg_clk` registers), clocks (the clock slew at typ on 4 pins and the port skew in shift) and electrical (94 slew pins at slow). Every open item is a row of `signoff/pending` with its figure. Figures come from the runs named in the last column (see [runs/README.rst](runs/README.rst)) and the commits those records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +2.009 ns, signed off; top -1.630 ns at slow (94 endpoints, TNS -20.3 ns), -0.063 ns at typ, +0.892 ns at fast, and recovery -0.126 ns at slow | engine-f3, demod-r6 |
-| Hold at slow and fast, 50 ps | met | engine +0.039 ns; top -0.163 ns at slow, -0.214 ns at typ and -0.162 ns at fast on clk to `reg_clk` paths (at fast also -0.076 ns at an input of engine 1), and -2.375 ns in shift at slow (116 endpoints), all behind the delayed register clock gate | engine-f3, demod-r6 |
-| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; balanced at the tree, but the repair after routing delayed the gate, and its registers arrive 2.39 ns after clk's at slow | demod-r6 |
+| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +2.009 ns, signed off; top -0.979 ns at slow (79 endpoints, TNS -17.4 ns), +0.998 ns at typ, +1.767 ns at fast, and recovery -0.099 ns at slow | engine-f3, demod-r7 |
+| Hold at slow and fast, 50 ps | met | engine +0.039 ns; top +0.074 ns at slow, +0.059 ns at typ, -0.059 ns at fast at one engine 1 `cfg_` input; in shift -1.350 ns at slow (115 endpoints, AXI inputs to `reg_clk` registers) | engine-f3, demod-r7 |
+| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; balanced at the tree, but its registers arrive about 1.4 ns after the rest at slow behind the gate's slow output, which the shift port skew shows | demod-r7 |
 | Scan shift clock | 40 ns | the engine's two chains and the top's eight (1,044 or 1,045 flops each, with 12 lockup latches) flush in shift at 40 ns on the final netlists; shift setup +16.751 ns | demod-r6 |
 | Port budgets | samples 3.5, soft bits 4.8, irq 4.3, AXI 7.8 ns | `sdc`, `constrained` and `exceptions` pass at both levels; the top's SDC bounds every engine input to 3.5 ns; in flat timing engine 3's `cfg_` (4.621 ns) and `rst_n` (4.556 ns) and engine 2's `cfg_` (3.503 ns) still miss at slow | engine-f3, demod-r6 |
 | Starting utilization | 52% | engine 52.0%; top 51.8% flat, keep-out excluded | demod-r5 |
@@ -22,11 +22,11 @@ The design is not signed off. The RTL is frozen (see below). The engine is signe
 | Channels between partitions | at most 40 um | 39.84 um between the engines of each row | demod-r5 |
 | Bank read latency | six cycles from every bank | checked at the ports for all 32 engine-bank pairs by the bench run `test=latency`; flat timing on the final files: requests meet setup and hold in every pair; return setup misses in 20 pairs by up to 0.243 ns at the SRAM read into S4, and return hold at fast in engine 0's 8 pairs by 0.061 ns ([latency table](doc/handoff/latency_table.rst)) | bench, demod-r6 |
 | Throughput | one segment in 1,024 cycles | `FIGURE segment_cycles 1024` | bench `test=workload` |
-| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.301%, added 0.339% | engine-f3, demod-r6 |
-| DRC and LVS | clean | clean at both levels | engine-f3, demod-r6 |
+| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.301%, added 0.339% | engine-f3, demod-r7 |
+| DRC and LVS | clean | clean at both levels | engine-f3, demod-r7 |
 | Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,746 (25,144) | engine-f3, demod-r5 |
 
-Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off; at the top, routing, DRC, LVS, antennas, the drop, the scan flush and the floorplan, pin and clock-boundary targets. Open, with their figures in `signoff/pending`: at the top, setup and recovery at slow, hold on clk to `reg_clk` paths in both modes, slew and capacitance on long nets, the clock slew at typ on 5 pins, the port skew of the `reg_clk` registers in shift, the engines' input budgets at engines 2 and 3 in flat timing, and the return paths of the latency table. Known weaknesses, listed in runs/demod-r6.rst: the repair after routing still times the nets it creates without wires; the port-register balancing fix is committed but not run; global route overflow rose to 655 and bank crossings are mended after the global route; hold repair at the tree still runs with both corners loaded. The top's figures are from run demod-r6 (commits 005a30c and 2bd3657), the engine's from run engine-f3.
+Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off; at the top, routing, DRC, LVS, antennas, the drop, the scan flush and the floorplan, pin and clock-boundary targets. Open, with their figures in `signoff/pending`: at the top, setup and recovery at slow, hold at one engine input at fast and on the `reg_clk` registers in shift, slew and capacitance on long nets, the clock slew at typ on 4 pins, the port skew of the `reg_clk` registers in shift, the engines' input budgets at engines 2 and 3 in flat timing, and the return paths of the latency table. Known weaknesses, listed in runs/demod-r6.rst and runs/demod-r7.rst: the repair after routing still times the nets it creates without wires; the register clock gate drives its branch at a slow slew; global route overflow rose to 655 and bank crossings are mended after the global route; hold repair at the tree still runs with both corners loaded; the own checks and the routed picture are from demod-r6's files. The top's figures are from runs demod-r7 (commit bb0fdf1) and demod-r6 (commits 005a30c and 2bd3657), the engine's from run engine-f3.
 
 ### RTL freeze
 
