@@ -143,12 +143,17 @@ if {[info exists clock_buffers_by_sram_rows] && $clock_buffers_by_sram_rows} {
   estimate_parasitics -placement
 }
 
-# Take each tree wire that still crosses an SRAM row through the nearest gap, with a buffer at each mouth
-# A wire from one side of a row to the other finds the gaps full and detours: on the routed top of the first probe
-# of run demod-r9, which had the step above, the tree's wires across the upper bank row were routed 1.4 to 1.5 mm
-# long for 250 um spans, with 6 to 8 times the estimated capacitance. Where the level asks (clock_gap_buffers), the loads of a tree net on
-# the far side of a row take their clock from a pair of buffers placed at the two mouths of the gap nearest the
-# wire, so that the wire between them runs straight through it.
+# Take each tree wire that still crosses an SRAM row through the nearest gap, with a buffer at its far mouth
+# A wire from one side of a row to the other finds the gaps full and detours: on the routed top of the first probe of
+# run demod-r9, which had the step above, the tree's wires across the upper bank row were routed 1.4 to 1.5 mm long for
+# 250 um spans, with 6 to 8 times the estimated capacitance. Where the level asks (clock_gap_buffers), the loads of a
+# tree net on the far side of a row take their clock from a buffer placed at the far mouth of the gap nearest the wire,
+# so that the wire to it runs straight through the gap. Run demod-r9 had a buffer at each mouth, and each of the step's
+# three passes took the link that the pass before had made across the row again, so that a crossing had up to three
+# pairs in a row (of the 251 gap buffers in demod-r9's tree, 207 are driven by another); the tree stage's hold repair
+# then put 1,975 hold buffers on the tree, most of them in the bank channel. A gap buffer's input now counts as the end
+# of a link, and with the far buffer alone the tree stage of run demod-r10 put 61 gap buffers and 1,473 hold buffers on
+# the same placed database (demod-r8, without the gap links and repeaters: 1,091).
 proc row_gaps {row} {
   lassign $row y0 y1
   set block [ord::get_db_block]
@@ -196,7 +201,7 @@ proc place_gap_buffers {} {
   set dbu [$block getDbUnitsPerMicron]
   set rows [sram_rows]
   set mouth [expr {8 * $dbu}]
-  set pairs 0
+  set links 0
   set nets 0
   for {set pass 0} {$pass < 3} {incr pass} {
     set found 0
@@ -214,6 +219,8 @@ proc place_gap_buffers {} {
         set xs {}
         foreach iterm [$net getITerms] {
           if {![$iterm isInputSignal]} continue
+          # A gap buffer is the far end of a link already made
+          if {[string match clock_gap* [[$iterm getInst] getName]]} continue
           lassign [$iterm getAvgXY] found_xy x y
           set side [row_side $y $rows]
           if {($side - $here) * $direction > 0} {
@@ -238,18 +245,13 @@ proc place_gap_buffers {} {
           error "clock_gap_buffers: no gap in the SRAM row at $y0"
         }
         set gx [expr {[lindex $best 0] / double($dbu)}]
-        set near_y [expr {($direction > 0 ? $y0 - $mouth : $y1 + $mouth) / double($dbu)}]
         set far_y [expr {($direction > 0 ? $y1 + $mouth : $y0 - $mouth) / double($dbu)}]
         set sta_net [get_nets [$net getName]]
         insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net -load_pins [get_pins $far] -location [list $gx $far_y] \
           -buffer_name clock_gap
         set far_buffer [driver_of [lindex $far_iterms 0]]
         [[$far_buffer findITerm X] getNet] setSigType CLOCK
-        insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net -load_pins [get_pins "[$far_buffer getName]/A"] \
-          -location [list $gx $near_y] -buffer_name clock_gap
-        set near_buffer [driver_of [$far_buffer findITerm A]]
-        [[$near_buffer findITerm X] getNet] setSigType CLOCK
-        incr pairs
+        incr links
         set found 1
         set crossed 1
       }
@@ -257,7 +259,7 @@ proc place_gap_buffers {} {
     }
     if {!$found} break
   }
-  progress "$pairs gap buffer pairs on $nets tree nets across SRAM rows"
+  progress "$links gap buffers on $nets tree nets across SRAM rows"
 }
 if {[info exists clock_gap_buffers] && $clock_gap_buffers} {
   place_gap_buffers

@@ -94,10 +94,11 @@ set clock_gates_at_branch 1
 # along the upper row's pin face, 4.76 mm; the macro tree, with the engines, SRAMs and clock gates, took its clock
 # 1.09 ns after the free registers at slow, where the tree's own estimate had them within 0.06 ns (in run
 # demod-r8 such a lateness made the repair after routing put delay cells on shared nets). Tree buffers move to the side of a row where their driver and
-# loads are, each wire that must still cross a row runs through the nearest gap between two buffers at its mouths,
-# and a tree wire longer than 300 um gets a buffer every 300 um or less. At global route on the same placement, the
+# loads are, each wire that must still cross a row runs through the nearest gap to a buffer at its far mouth, and a
+# tree wire longer than 300 um gets a buffer every 300 um or less. At global route on the same placement, the
 # root wire's guides reached 1,207 um beyond its pins' box with the first two steps and stayed within it with all
-# three, and the worst tree net then reached 786 um beyond, a link through the narrowest gap (run demod-r9).
+# three, and the worst tree net then reached 786 um beyond, a link through the narrowest gap (run demod-r9, with a
+# buffer at each mouth of the gap; run demod-r10 has the far one alone).
 set clock_buffers_by_sram_rows 1
 set clock_gap_buffers 1
 set clock_max_wire_um 300
