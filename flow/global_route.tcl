@@ -129,115 +129,11 @@ regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [read $chann
 close $channel
 progress "global route overflow $overflow"
 
-# Take nets that the router laid across a bank row through the nearest gap
-# With the gaps nearly full, the router lays a few nets straight across a bank, where the SRAM leaves no vertical
-# track free, rather than take the detour to a gap: in run demod-r6, eight nets between the control strips and the
-# channel, and the detailed router could only short four of them to the SRAMs' Metal4 supply pins. Such a net gets a
-# buffer on each side of the bank row at the nearest gap, the far one driving the loads across the row, so that
-# the route between them is the straight one through the gap.
-proc bank_crossings {banks margin} {
-  set found {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] ni {Metal2 Metal4}} continue
-      set box [$guide getBox]
-      foreach bank $banks {
-        set b [$bank getBBox]
-        if {[$box xMax] > [$b xMin] + $margin && [$box xMin] < [$b xMax] - $margin
-            && [$box yMax] > [$b yMin] + $margin && [$box yMin] < [$b yMax] - $margin} {
-          dict set found [$net getName] $net
-        }
-      }
-    }
-  }
-  return $found
-}
-proc by_distance {y a b} {
-  set da [expr {min(abs($y - [[$a getBBox] yMin]), abs($y - [[$a getBBox] yMax]))}]
-  set db [expr {min(abs($y - [[$b getBBox] yMin]), abs($y - [[$b getBBox] yMax]))}]
-  return [expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}]
-}
-set banks {}
-foreach inst [$block getInsts] {
-  if {[dict exists $sram_macros bank] && [[$inst getMaster] getName] eq [dict get $sram_macros bank]
-      && [string match u_crossbar.* [$inst getName]]} {
-    lappend banks $inst
-  }
-}
+# Take nets that the router laid across a bank row through the nearest gap (flow/load.tcl)
+set banks [crossbar_banks]
 if {[llength $banks]} {
-  set crossed 0
-  set moved 0
-  # A net that crosses both rows is taken through one row a pass
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set crossings [bank_crossings $banks [expr {20 * $dbu}]]
-    if {$pass == 1} {
-      set crossed [dict size $crossings]
-    }
-    if {![dict size $crossings]} break
-    global_route -start_incremental
-    dict for {name net} $crossings {
-      set driver ""
-      set xs {}
-      foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        if {[$iterm isOutputSignal]} {
-          set driver_y $y
-          set driver $iterm
-        }
-      }
-      if {$driver eq ""} continue
-      # The first bank row, seen from the driver, with loads beyond it
-      set far {}
-      foreach bank [lsort -command [list by_distance $driver_y] $banks] {
-        set bottom [[$bank getBBox] yMin]
-        set top [[$bank getBBox] yMax]
-        set driver_below [expr {$driver_y < $bottom}]
-        if {!$driver_below && $driver_y < $top} continue
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} continue
-          lassign [$iterm getAvgXY] found x y
-          if {$driver_below ? $y > $top : $y < $bottom} {
-            lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-          }
-        }
-        if {[llength $far]} break
-      }
-      if {![llength $far]} continue
-      set row [lsort -integer -index 0 [lmap other $banks {expr {[[$other getBBox] yMin] == $bottom ?
-        [list [[$other getBBox] xMin] [[$other getBBox] xMax]] : [continue]}}]]
-      # The gap nearest the net's middle
-      set middle [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-      set best ""
-      foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-        set gap [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
-        if {$best eq "" || abs($gap - $middle) < abs($best - $middle)} {
-          set best $gap
-        }
-      }
-      set gx [expr {$best / $dbu}]
-      set near_y [expr {$driver_below ? $bottom / double($dbu) - 6.0 : $top / double($dbu) + 6.0}]
-      set far_y [expr {$driver_below ? $top / double($dbu) + 6.0 : $bottom / double($dbu) - 6.0}]
-      set sta_net [get_nets $name]
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -load_pins $far -location [list $gx $far_y] -buffer_name gap_buffer
-      # The far buffer is now the one load of the net beyond the row
-      set far_input {}
-      foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {[$iterm isInputSignal] && ($driver_below ? $y > $top : $y < $bottom)} {
-          lappend far_input [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-      }
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -load_pins $far_input -location [list $gx $near_y] -buffer_name gap_buffer
-      incr moved
-    }
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route_gap_congestion.rpt
-  }
-  set left [bank_crossings $banks [expr {20 * $dbu}]]
-  progress "$crossed nets crossed a bank row away from a gap, $moved buffer pairs at gaps, [dict size $left] cross one now"
+  lassign [buffer_bank_crossings $banks detailed_placement $build/reports/global_route_gap_congestion.rpt] crossed moved left
+  progress "$crossed nets crossed a bank row away from a gap, $moved buffer pairs at gaps, $left cross one now"
 }
 
 # Bank channel use at cuts between the tap gaps

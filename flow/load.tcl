@@ -350,3 +350,185 @@ proc balance_sram_clock_pins {target step_buffer placed} {
       $pin_name $before $chosen $target $removed $added]
   }
 }
+
+# Nets laid across a bank row away from its gaps
+# With the gaps nearly full, the global router lays a few nets straight across a bank, where the SRAM leaves no
+# vertical track free, rather than take the detour to a gap: in run demod-r6, eight nets between the control strips
+# and the channel, and the detailed router could only short four of them to the SRAMs' Metal4 supply pins. The
+# repair stage's incremental route does the same with the buffers that the repair puts on long nets: in run
+# demod-r9 it laid 42 new nets across a row, and ten detailed-route iterations left over 1,100 Metal4 shorts.
+# Such a net gets a buffer on each side of the bank row at the nearest gap, the far one driving the loads across
+# the row, so that the route between them is the straight one through the gap.
+proc crossbar_banks {} {
+  set banks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::sram_macros bank] && [[$inst getMaster] getName] eq [dict get $::sram_macros bank]
+        && [string match u_crossbar.* [$inst getName]]} {
+      lappend banks $inst
+    }
+  }
+  return $banks
+}
+# Nets with a Metal2 or Metal4 guide more than margin inside one of the SRAMs (instances); with unrouted_only,
+# only nets that have no detailed route yet
+proc guides_over_srams {srams margin {unrouted_only 0}} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {$unrouted_only && [$net getWire] ne "NULL"} continue
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {Metal2 Metal4}} continue
+      set box [$guide getBox]
+      foreach sram $srams {
+        set b [$sram getBBox]
+        if {[$box xMax] > [$b xMin] + $margin && [$box xMin] < [$b xMax] - $margin
+            && [$box yMax] > [$b yMin] + $margin && [$box yMin] < [$b yMax] - $margin} {
+          dict set found [$net getName] $net
+        }
+      }
+    }
+  }
+  return $found
+}
+proc by_distance {y a b} {
+  set da [expr {min(abs($y - [[$a getBBox] yMin]), abs($y - [[$a getBBox] yMax]))}]
+  set db [expr {min(abs($y - [[$b getBBox] yMin]), abs($y - [[$b getBBox] yMax]))}]
+  return [expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}]
+}
+# Up to three passes of gap buffers on the nets over the banks whose loads lie across a row, each pass in an
+# incremental global route of its own; legalize is the command that places the new buffers. On a routed database
+# (unrouted_only) only nets without a detailed route are taken. Returns the nets over the banks before the first
+# pass, the buffer pairs placed and the nets over the banks after the last pass.
+proc buffer_bank_crossings {banks legalize congestion_report {unrouted_only 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set crossed 0
+  set moved 0
+  # A net that crosses both rows is taken through one row a pass
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set crossings [guides_over_srams $banks [expr {20 * $dbu}] $unrouted_only]
+    if {$pass == 1} {
+      set crossed [dict size $crossings]
+    }
+    if {![dict size $crossings]} break
+    global_route -start_incremental
+    dict for {name net} $crossings {
+      set driver ""
+      set xs {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        if {[$iterm isOutputSignal]} {
+          set driver_y $y
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} continue
+      # The first bank row, seen from the driver, with loads beyond it
+      set far {}
+      foreach bank [lsort -command [list by_distance $driver_y] $banks] {
+        set bottom [[$bank getBBox] yMin]
+        set top [[$bank getBBox] yMax]
+        set driver_below [expr {$driver_y < $bottom}]
+        if {!$driver_below && $driver_y < $top} continue
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          lassign [$iterm getAvgXY] found x y
+          if {$driver_below ? $y > $top : $y < $bottom} {
+            lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          }
+        }
+        if {[llength $far]} break
+      }
+      if {![llength $far]} continue
+      set row [lsort -integer -index 0 [lmap other $banks {expr {[[$other getBBox] yMin] == $bottom ?
+        [list [[$other getBBox] xMin] [[$other getBBox] xMax]] : [continue]}}]]
+      # The gap nearest the net's middle
+      set middle [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      set best ""
+      foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+        set gap [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
+        if {$best eq "" || abs($gap - $middle) < abs($best - $middle)} {
+          set best $gap
+        }
+      }
+      set gx [expr {$best / $dbu}]
+      set near_y [expr {$driver_below ? $bottom / double($dbu) - 6.0 : $top / double($dbu) + 6.0}]
+      set far_y [expr {$driver_below ? $top / double($dbu) + 6.0 : $bottom / double($dbu) - 6.0}]
+      set sta_net [get_nets $name]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -load_pins $far -location [list $gx $far_y] -buffer_name gap_buffer
+      # The far buffer is now the one load of the net beyond the row
+      set far_input {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isInputSignal] && ($driver_below ? $y > $top : $y < $bottom)} {
+          lappend far_input [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -load_pins $far_input -location [list $gx $near_y] -buffer_name gap_buffer
+      incr moved
+    }
+    {*}$legalize
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  }
+  set left [dict size [guides_over_srams $banks [expr {20 * $dbu}] $unrouted_only]]
+  return [list $crossed $moved $left]
+}
+
+# Guides of one L for each load of a net
+# Metal3 along the load's gcell row to the driver's column, Metal2 along that column to the driver, and Metal1 to
+# Metal3 at both pins' gcells; the net loses its wire and its old guides. Used where the global router's guides
+# lead a net where the detailed router finds no legal way (flow/route_fix.tcl, flow/route_repair.tcl).
+proc gcell_span {lines value} {
+  set low [lindex $lines 0]
+  foreach line $lines {
+    if {$line > $value} {
+      return [list $low $line]
+    }
+    set low $line
+  }
+  error "point $value outside the gcell grid"
+}
+proc set_l_guides {net} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    error "[$net getName]: L guides take one driver and its loads"
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [gcell_span $grid_x $dx] dx0 dx1
+  lassign [gcell_span $grid_y $dy] dy0 dy1
+  set guides [list Metal1 $dx0 $dy0 $dx1 $dy1 Metal2 $dx0 $dy0 $dx1 $dy1 Metal3 $dx0 $dy0 $dx1 $dy1]
+  foreach load $loads {
+    lassign [$load getAvgXY] found lx ly
+    lassign [gcell_span $grid_x $lx] lx0 lx1
+    lassign [gcell_span $grid_y $ly] ly0 ly1
+    lappend guides \
+      Metal3 [expr {min($lx0, $dx0)}] $ly0 [expr {max($lx1, $dx1)}] $ly1 \
+      Metal2 $dx0 [expr {min($ly0, $dy0)}] $dx1 [expr {max($ly1, $dy1)}]
+    foreach layer {Metal1 Metal2 Metal3} {
+      lappend guides $layer $lx0 $ly0 $lx1 $ly1
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+  foreach {layer x0 y0 x1 y1} $guides {
+    set layer [$tech findLayer $layer]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+}

@@ -2,9 +2,8 @@
 
 # The incremental global route of the repair stage took one net of run demod-r6 twice through the Metal4
 # obstruction near the edge of a bank, where the detailed router could only short it to the SRAM's supply pins.
-# Each such net gets new guides, for each of its loads: Metal3 along the load's gcell row to the driver's column,
-# Metal2 along that column to the driver, and Metal1 to Metal3 at both pins' gcells. The detailed router then
-# routes it alone, and the final files and their extraction are written again. In run demod-r8 the net was a
+# Each such net gets new guides, one L for each of its loads (set_l_guides, flow/load.tcl). The detailed router
+# then routes it alone, and the final files and their extraction are written again. In run demod-r8 the net was a
 # multi-load one (24 Metal4 shorts with VDD at the edge of an obstruction).
 set stage route_fix
 set ::clock_tree_built 1
@@ -28,58 +27,12 @@ if {![llength $marked]} {
   exit
 }
 
-# The gcell that holds a point
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-proc span {lines value} {
-  set low [lindex $lines 0]
-  foreach line $lines {
-    if {$line > $value} {
-      return [list $low $line]
-    }
-    set low $line
-  }
-  error "point $value outside the gcell grid"
-}
-
 foreach name $marked {
   set net [$block findNet $name]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
+  if {[llength [$net getBTerms]]} {
     error "$name: a second route takes one driver and its loads, and no port"
   }
-  lassign [$driver getAvgXY] found dx dy
-  lassign [span $grid_x $dx] dx0 dx1
-  lassign [span $grid_y $dy] dy0 dy1
-  set guides [list Metal1 $dx0 $dy0 $dx1 $dy1 Metal2 $dx0 $dy0 $dx1 $dy1 Metal3 $dx0 $dy0 $dx1 $dy1]
-  foreach load $loads {
-    lassign [$load getAvgXY] found lx ly
-    lassign [span $grid_x $lx] lx0 lx1
-    lassign [span $grid_y $ly] ly0 ly1
-    lappend guides \
-      Metal3 [expr {min($lx0, $dx0)}] $ly0 [expr {max($lx1, $dx1)}] $ly1 \
-      Metal2 $dx0 [expr {min($ly0, $dy0)}] $dx1 [expr {max($ly1, $dy1)}]
-    foreach layer {Metal1 Metal2 Metal3} {
-      lappend guides $layer $lx0 $ly0 $lx1 $ly1
-    }
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $net clearGuides
-  foreach {layer x0 y0 x1 y1} $guides {
-    set layer [$tech findLayer $layer]
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-  }
+  set_l_guides $net
 }
 progress "[llength $marked] nets with new guides: $marked"
 

@@ -301,6 +301,32 @@ foreach name $marked {
 }
 progress "[llength $marked] nets with markers after detailed routing routed again: $marked"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_repair_congestion.rpt
+# Take the new nets that cross a bank row through the nearest gap, as the global-route stage does (flow/load.tcl)
+set banks [crossbar_banks]
+if {[llength $banks]} {
+  lassign [buffer_bank_crossings $banks legalize_and_release $build/reports/route_repair_gap_congestion.rpt 1] \
+    crossed moved left
+  progress "$crossed new nets over a bank row, $moved buffer pairs at gaps, $left over a bank now"
+  # A new net over a bank with all its pins on one side of the rows went there for congestion: in run demod-r9,
+  # 27 nets of the channel and the engines' band. Each gets L guides (flow/load.tcl), which keep it on its side.
+  set rows [sram_rows]
+  set guided {}
+  set open {}
+  dict for {name net} [guides_over_srams $banks [expr {20 * [$block getDbUnitsPerMicron]}] 1] {
+    set sides {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend sides [row_side $y $rows]
+    }
+    if {[llength [lsort -unique $sides]] == 1 && ![llength [$net getBTerms]]} {
+      set_l_guides $net
+      lappend guided $name
+    } else {
+      lappend open $name
+    }
+  }
+  progress "[llength $guided] nets over a bank with L guides: $guided; [llength $open] left across a row: $open"
+}
 
 # Route the changed nets in detail, and repair what they break of the antenna rules
 set route_args {}
