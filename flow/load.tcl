@@ -306,13 +306,23 @@ proc balance_sram_clock_pins {target step_buffer placed} {
       if {$driver eq ""} break
       set arrival [get_property [get_pins "[$driver getName]/A"] arrival_max_rise]
       set net [[$driver findITerm A] getNet]
-      # A net whose driver stands across an SRAM row from the pin would cross the row to reach it
+      # A net whose driver stands across an SRAM row from the pin would cross the row to reach it, and one whose
+      # driver stands further from the pin than the tree's longest wire (clock_max_wire_um) would give the pin a
+      # wire that the arrival above leaves out: in the repair stage of run demod-r10 the sample SRAM's A_CLK went
+      # onto a gap buffer 1.2 mm away, whose routed wire took 1.18 ns at slow, and its data inputs missed hold by
+      # 0.571 ns at slow.
       set upstream [clock_buffer_driver $net]
       set same_side 1
+      set near 1
       if {$upstream ne ""} {
-        set same_side [expr {[row_side [lindex [$upstream getLocation] 1] $rows] == $pin_side}]
+        lassign [$upstream getLocation] ux uy
+        set same_side [expr {[row_side $uy $rows] == $pin_side}]
+        if {[info exists ::clock_max_wire_um]} {
+          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+          set near [expr {abs($ux - $pin_x) + abs($uy - $pin_y) <= $::clock_max_wire_um * $dbu}]
+        }
       }
-      if {$same_side && abs($arrival - $target) < $best_offset} {
+      if {$same_side && $near && abs($arrival - $target) < $best_offset} {
         set best_offset [expr {abs($arrival - $target)}]
         set best_net $net
         set chosen $arrival
@@ -480,17 +490,19 @@ proc buffer_bank_crossings {banks legalize congestion_report {unrouted_only 0}} 
 # Metal3 along the load's gcell row to the driver's column, Metal2 along that column to the driver, and Metal1 to
 # Metal3 at both pins' gcells; the net loses its wire and its old guides. Used where the global router's guides
 # lead a net where the detailed router finds no legal way (flow/route_fix.tcl, flow/route_repair.tcl).
-proc gcell_span {lines value} {
-  set low [lindex $lines 0]
-  foreach line $lines {
-    if {$line > $value} {
-      return [list $low $line]
+# The gcell that holds a point, widened by halo gcells on each side within the grid
+proc gcell_span {lines value {halo 0}} {
+  set count [llength $lines]
+  for {set i 1} {$i < $count} {incr i} {
+    if {[lindex $lines $i] > $value} {
+      return [list [lindex $lines [expr {max($i - 1 - $halo, 0)}]] [lindex $lines [expr {min($i + $halo, $count - 1)}]]]
     }
-    set low $line
   }
   error "point $value outside the gcell grid"
 }
-proc set_l_guides {net} {
+# With a halo of n gcells, each leg is 2n + 1 gcells wide, and with wide the legs take Metal5 beside Metal3 and
+# Metal4 beside Metal2.
+proc set_l_guides {net {halo 0} {wide 0}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
@@ -508,18 +520,27 @@ proc set_l_guides {net} {
   if {$driver eq "" || ![llength $loads]} {
     error "[$net getName]: L guides take one driver and its loads"
   }
+  set horizontal [expr {$wide ? {Metal3 Metal5} : {Metal3}}]
+  set vertical [expr {$wide ? {Metal2 Metal4} : {Metal2}}]
+  set ends [expr {$wide ? {Metal1 Metal2 Metal3 Metal4 Metal5} : {Metal1 Metal2 Metal3}}]
   lassign [$driver getAvgXY] found dx dy
-  lassign [gcell_span $grid_x $dx] dx0 dx1
-  lassign [gcell_span $grid_y $dy] dy0 dy1
-  set guides [list Metal1 $dx0 $dy0 $dx1 $dy1 Metal2 $dx0 $dy0 $dx1 $dy1 Metal3 $dx0 $dy0 $dx1 $dy1]
+  lassign [gcell_span $grid_x $dx $halo] dx0 dx1
+  lassign [gcell_span $grid_y $dy $halo] dy0 dy1
+  set guides {}
+  foreach layer $ends {
+    lappend guides $layer $dx0 $dy0 $dx1 $dy1
+  }
   foreach load $loads {
     lassign [$load getAvgXY] found lx ly
-    lassign [gcell_span $grid_x $lx] lx0 lx1
-    lassign [gcell_span $grid_y $ly] ly0 ly1
-    lappend guides \
-      Metal3 [expr {min($lx0, $dx0)}] $ly0 [expr {max($lx1, $dx1)}] $ly1 \
-      Metal2 $dx0 [expr {min($ly0, $dy0)}] $dx1 [expr {max($ly1, $dy1)}]
-    foreach layer {Metal1 Metal2 Metal3} {
+    lassign [gcell_span $grid_x $lx $halo] lx0 lx1
+    lassign [gcell_span $grid_y $ly $halo] ly0 ly1
+    foreach layer $horizontal {
+      lappend guides $layer [expr {min($lx0, $dx0)}] $ly0 [expr {max($lx1, $dx1)}] $ly1
+    }
+    foreach layer $vertical {
+      lappend guides $layer $dx0 [expr {min($ly0, $dy0)}] $dx1 [expr {max($ly1, $dy1)}]
+    }
+    foreach layer $ends {
       lappend guides $layer $lx0 $ly0 $lx1 $ly1
     }
   }

@@ -327,6 +327,47 @@ if {[llength $banks]} {
   }
   progress "[llength $guided] nets over a bank with L guides: $guided; [llength $open] left across a row: $open"
 }
+# A new net whose guides run over twice its pins' half perimeter and 200 um more detoured for congestion: in run
+# demod-r10 the repair's buffers on the engines' configuration inputs drove nets of 800 um spans that the
+# incremental route took up through the bank gaps and back (241 guides each), with 1.31 to 1.35 pF of routed wire
+# and the worst setup slack at slow, -1.840 ns. Each such net with all its pins on one side of the rows gets an L
+# corridor three gcells wide on Metal2 to Metal5 (flow/load.tcl), where the detailed router, which can move the
+# routes beside it, finds its way.
+set rows [sram_rows]
+set dbu [$block getDbUnitsPerMicron]
+set detoured {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [llength [$net getBTerms]]} continue
+  if {[info exists guided] && [$net getName] in $guided} continue
+  set guides [$net getGuides]
+  if {![llength $guides]} continue
+  set xs {}
+  set ys {}
+  set sides {}
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    lappend sides [row_side $y $rows]
+    incr drivers [$iterm isOutputSignal]
+  }
+  if {$drivers != 1 || [llength [lsort -unique $sides]] != 1} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]}]
+  set length 0
+  foreach guide $guides {
+    set box [$guide getBox]
+    # A guide one gcell wide counts its length beyond that gcell, so that the pins' gcells count nothing
+    incr length [expr {abs([$box dx] - [$box dy])}]
+  }
+  if {$length > 2 * $span + 200 * $dbu} {
+    set_l_guides $net 1 1
+    lappend detoured [format "%s (%.0f um of guides for %.0f um)" [$net getName] [expr {double($length) / $dbu}] \
+      [expr {double($span) / $dbu}]]
+  }
+}
+progress "[llength $detoured] new nets detoured for congestion given L corridors: [join $detoured {, }]"
 
 # Route the changed nets in detail, and repair what they break of the antenna rules
 set route_args {}
