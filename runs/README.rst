@@ -219,6 +219,36 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 814
      - 36 routing markers after the detailed route
      - 3,802,869
+   * - demod-r10
+     - demod
+     - 2a82511, ed2755e
+     - sign-off run (extracted), OPEN
+     - -2.435
+     - -23.5
+     - -0.669
+     - 855
+     - 0
+     - 3,793,512
+   * - demod-r11
+     - demod
+     - c51d8eb
+     - sign-off run (extracted), OPEN
+     - -0.061
+     - -0.2
+     - -0.094
+     - 855
+     - 0
+     - 3,793,873
+   * - demod-r12
+     - demod
+     - c51d8eb with two clock nets split (not committed)
+     - repair after routing (extracted, the flow's timing); no sign-off run
+     - -0.726
+     - -0.7
+     - +0.138
+     - 855
+     - 2 routing markers before the second route
+     - 3,794,075
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -248,6 +278,10 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
   round the SRAM rows and mended at the tree (branches within 0.08 ns after routing, hold repair 101 cells), the
   engine's abstract given antenna figures (engine-f5) and the strict antenna reading; stopped in the repair stage,
   whose new nets crossed the banks.
+- `demod-r10 <demod-r10.rst>`_: the tree's gap links counted once (1,473 hold buffers at the tree), the repair
+  stage's new nets taken through the gaps or along L guides and corridors, and the SRAM clocks kept near their
+  drivers; the top's sign-off at setup -0.061 ns at slow and hold -0.094 ns in shift (demod-r11), still OPEN on
+  slack, clocks and electrical.
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.
