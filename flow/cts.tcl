@@ -180,22 +180,6 @@ proc row_gaps {row} {
   }
   return $gaps
 }
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-proc driver_of {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  error "no driver on [[$iterm getNet] getName]"
-}
 proc place_gap_buffers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -307,71 +291,6 @@ if {[info exists clock_gates_at_branch] && $clock_gates_at_branch} {
 # engines, SRAMs and clock gates) took its clock 1.09 ns later than the tree was built for. Where the level
 # asks (clock_max_wire_um), each load further than that from its driver, alone or with the loads within 60 um of
 # it, gets a chain of buffers on the straight line from the driver, one every clock_max_wire_um or less.
-proc repeat_long_clock_wires {max_um} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set limit [expr {$max_um * $dbu}]
-  set chains 0
-  set buffers 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver_iterm $net]
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found dx dy
-    # Far loads, in groups of loads within 60 um of the group's first
-    set groups {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
-      set placed 0
-      for {set i 0} {$i < [llength $groups]} {incr i} {
-        lassign [lindex $groups $i] gx gy members
-        if {abs($x - $gx) + abs($y - $gy) <= 60 * $dbu} {
-          lappend members $iterm
-          lset groups $i [list $gx $gy $members]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend groups [list $x $y [list $iterm]]
-      }
-    }
-    foreach group $groups {
-      lassign $group gx gy members
-      set xs {}
-      set ys {}
-      set pins {}
-      foreach iterm $members {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-      set cx [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-      set cy [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-      set segments [expr {int(ceil((abs($cx - $dx) + abs($cy - $dy)) / double($limit)))}]
-      # From the loads back to the driver: each new buffer drives the one before it
-      set load_pins [get_pins $pins]
-      set first [lindex $members 0]
-      for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
-        set fraction [expr {double($k) / $segments}]
-        set x [expr {($dx + ($cx - $dx) * $fraction) / $dbu}]
-        set y [expr {($dy + ($cy - $dy) * $fraction) / $dbu}]
-        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $load_pins \
-          -location [list $x $y] -buffer_name clock_wire
-        set repeater [driver_of $first]
-        [[$repeater findITerm X] getNet] setSigType CLOCK
-        set load_pins [get_pins "[$repeater getName]/A"]
-        set first [$repeater findITerm A]
-        incr buffers
-      }
-      incr chains
-    }
-  }
-  progress "$buffers buffers on $chains tree wires longer than $max_um um"
-}
 if {[info exists clock_max_wire_um]} {
   repeat_long_clock_wires $clock_max_wire_um
   estimate_parasitics -placement

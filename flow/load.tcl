@@ -553,3 +553,128 @@ proc set_l_guides {net {halo 0} {wide 0}} {
     odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
 }
+
+# Driver of a net, as a pin and as a cell
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "no driver on [[$iterm getNet] getName]"
+}
+
+# Repeat the clock nets' long wires
+# Each load further than max_um from its driver, alone or with the loads within 60 um of it, gets a chain of
+# buffers on the straight line from the driver, one every max_um or less (flow/cts.tcl, flow/route_repair.tcl).
+proc repeat_long_clock_wires {max_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$max_um * $dbu}]
+  set chains 0
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    # Far loads, in groups of loads within 60 um of the group's first
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy members
+        if {abs($x - $gx) + abs($y - $gy) <= 60 * $dbu} {
+          lappend members $iterm
+          lset groups $i [list $gx $gy $members]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      lassign $group gx gy members
+      set xs {}
+      set ys {}
+      set pins {}
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set cx [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+      set cy [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+      set segments [expr {int(ceil((abs($cx - $dx) + abs($cy - $dy)) / double($limit)))}]
+      # From the loads back to the driver: each new buffer drives the one before it
+      set load_pins [get_pins $pins]
+      set first [lindex $members 0]
+      for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+        set fraction [expr {double($k) / $segments}]
+        set x [expr {($dx + ($cx - $dx) * $fraction) / $dbu}]
+        set y [expr {($dy + ($cy - $dy) * $fraction) / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $load_pins \
+          -location [list $x $y] -buffer_name clock_wire
+        set repeater [driver_of $first]
+        [[$repeater findITerm X] getNet] setSigType CLOCK
+        set load_pins [get_pins "[$repeater getName]/A"]
+        set first [$repeater findITerm A]
+        incr buffers
+      }
+      incr chains
+    }
+  }
+  progress "$buffers buffers on $chains tree wires longer than $max_um um"
+}
+
+# Split the clock nets over the fanout limit
+# The kit's fanout limit of 8 holds on clock nets too. The tree builder left the two first-level buffers of the
+# reg_clk branch with 16 loads each in runs demod-r8 to demod-r10, which sign-off's electrical check reports. Each
+# clock net with more loads than the limit gets one buffer per group of at most limit loads, the loads grouped in
+# order of x, each buffer at its group's centre.
+proc split_clock_fanout {limit buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver_iterm $net] eq ""} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 0 $loads]
+    set name [$net getName]
+    for {set start 0} {$start < [llength $loads]} {incr start $size} {
+      set group [lrange $loads $start [expr {$start + $size - 1}]]
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+      set pins [lmap load $group {set iterm [lindex $load 2]; format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+      insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins [get_pins $pins] -location [list $cx $cy] \
+        -buffer_name clock_split
+      set first [lindex [lindex $group 0] 2]
+      [[[driver_of $first] findITerm X] getNet] setSigType CLOCK
+    }
+    lappend split "$name ([llength $loads] loads, $groups buffers)"
+  }
+  progress "[llength $split] clock nets over a fanout of $limit split: [join $split {, }]"
+}

@@ -13,7 +13,14 @@ source flow/load.tcl
 # With both corners loaded reg_clk, a generated clock, carries the slow corner's latency at the fast one and shows
 # hold misses of up to 1.8 ns that sign-off, one corner at a time, does not see, so hold to and from the clocks
 # that the level names (cts_hold_skip_clocks) is left to the second session, with the fast corner alone.
+# An ECO follows on the final database (eco_hold, eco_final): the last misses that sign-off reports are repaired
+# in the same way, hold with the shift mode's constraints at both corners, where scan_clk clocks every register and
+# no generated clock stands in the way, then the slow corner's repairs in the functional mode and the routes. In
+# run demod-r11 sign-off left hold misses in shift on AXI inputs to reg_clk registers that no session of the
+# repair stage times, slew and capacitance on 24 pins, setup -0.061 ns at 4 endpoints and two clock nets over the
+# fanout limit.
 set part $::env(PART)
+set eco [expr {$part in {eco_hold eco_final}}]
 
 proc extract_routes {name} {
   define_process_corner -ext_model_index 0 nominal
@@ -109,12 +116,21 @@ proc legalize_and_release {} {
   progress "[llength $moved] cells new, moved or resized; [dict size $dirty] nets changed, $wires of them lost their wires"
 }
 
-if {$part in {hold hold_fast}} {
+if {$part in {hold hold_fast eco_hold}} {
+  set mode func
+  set spef routed
   if {$part eq "hold"} {
     set corners {slow fast}
     set source routed
     set target route_repair_hold_corners
     set report route_repair_corners
+  } elseif {$part eq "eco_hold"} {
+    set corners {slow fast}
+    set source final
+    set spef final
+    set mode shift
+    set target route_eco_hold
+    set report route_eco_corners
   } else {
     set corners {fast}
     set source route_repair_hold_corners
@@ -123,19 +139,19 @@ if {$part in {hold hold_fast}} {
   }
   read_db $build/$source.odb
   read_libraries $corners
-  read_sdc constraints/${level}_func.sdc
+  read_sdc constraints/${level}_$mode.sdc
   set_wire_estimates
   if {[llength $corners] > 1} {
     foreach corner $corners {
-      read_spef -corner $corner $build/routed.spef
+      read_spef -corner $corner $build/$spef.spef
     }
-    if {[info exists cts_hold_skip_clocks]} {
+    if {$mode eq "func" && [info exists cts_hold_skip_clocks]} {
       set_false_path -hold -to [get_clocks $cts_hold_skip_clocks]
       set_false_path -hold -from [get_clocks $cts_hold_skip_clocks]
       progress "hold to and from $cts_hold_skip_clocks left to the session with the fast corner alone"
     }
   } else {
-    read_spef $build/routed.spef
+    read_spef $build/$spef.spef
   }
   set_dont_use $dont_use
   report_corner_slack ${report}_before
@@ -214,12 +230,12 @@ proc balance_port_registers {limit} {
 }
 
 # The final session: the slow corner's repairs, then the routes
-read_db $build/route_repair_hold.odb
+read_db $build/[expr {$eco ? "route_eco_hold" : "route_repair_hold"}].odb
 apply_block_antenna_models
 read_libraries {slow}
 read_sdc constraints/${level}_func.sdc
 set_wire_estimates
-read_spef $build/routed.spef
+read_spef $build/[expr {$eco ? "final" : "routed"}].spef
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 dict for {layer adjustment} $layer_adjustments {
@@ -230,13 +246,18 @@ report_corner_slack route_repair_slow_before
 
 global_route -start_incremental
 snapshot
-# Port registers more than 0.25 ns ahead of the mean, against sign-off's bound of 0.5 ns for a block with macros
-balance_port_registers 0.25
+# Clock nets over the kit's fanout limit (flow/load.tcl); the clock balancing below is the repair stage's alone
+if {$eco} {
+  split_clock_fanout 8 sg13g2_buf_16
+} else {
+  # Port registers more than 0.25 ns ahead of the mean, against sign-off's bound of 0.5 ns for a block with macros
+  balance_port_registers 0.25
+}
 # Clock the SRAMs with the registers on the extracted routes
 # The tree balances them on placement estimates. In run demod-r7 the route of the clock root's net, laid round the
 # bank channel (0.51 pF and 2.2 kohm of wire for a span of 764 um), put the macro tree 0.58 ns behind the register
 # tree at slow, and the SRAMs took their clock 1.2 ns after the registers that capture their read data.
-if {[info exists balance_sram_clocks] && $balance_sram_clocks} {
+if {!$eco && [info exists balance_sram_clocks] && $balance_sram_clocks} {
   lassign [::clock_arrival::measure clk] name pins means
   balance_sram_clock_pins [sta::time_sta_ui [lindex [dict values $means] 0]] sg13g2_buf_16 0
 }
@@ -276,7 +297,7 @@ legalize_and_release
 # through the Metal4 obstruction near the edge of a bank in run demod-r6. Reconnecting a pin makes the incremental
 # global route take the net afresh.
 set marked {}
-if {[file exists $build/reports/detail_route_drc.rpt]} {
+if {!$eco && [file exists $build/reports/detail_route_drc.rpt]} {
   set channel [open $build/reports/detail_route_drc.rpt]
   foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
     if {$name ni {VDD VSS} && $name ni $marked} {
