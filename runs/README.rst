@@ -249,6 +249,16 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 855
      - 2 routing markers before the second route
      - 3,794,075
+   * - demod-r13
+     - demod
+     - cc8c4d2
+     - sign-off run (extracted), OPEN; the ECO on demod-r11's final database
+     - -0.063
+     - -0.2
+     - -0.027
+     - 855
+     - 0
+     - 3,795,298
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -278,10 +288,11 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
   round the SRAM rows and mended at the tree (branches within 0.08 ns after routing, hold repair 101 cells), the
   engine's abstract given antenna figures (engine-f5) and the strict antenna reading; stopped in the repair stage,
   whose new nets crossed the banks.
-- `demod-r10 <demod-r10.rst>`_: the tree's gap links counted once (1,473 hold buffers at the tree), the repair
+- `demod-r10 <demod-r10.rst>`_ (demod-r10 to demod-r13): the tree's gap links counted once (1,473 hold buffers at the tree), the repair
   stage's new nets taken through the gaps or along L guides and corridors, and the SRAM clocks kept near their
-  drivers; the top's sign-off at setup -0.061 ns at slow and hold -0.094 ns in shift (demod-r11), still OPEN on
-  slack, clocks and electrical.
+  drivers; the top's sign-off at setup -0.061 ns at slow and hold -0.094 ns in shift (demod-r11), and after the
+  repair stage's new ECO at setup -0.063 ns and hold -0.027 ns at fast with fanout closed (demod-r13), still OPEN
+  on slack, clocks and electrical.
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.

@@ -1,5 +1,5 @@
-demod-r10 to demod-r12: the tree's gap links counted once, and the repair stage's new nets kept off the banks
-=============================================================================================================
+demod-r10 to demod-r13: the tree's gap links counted once, the repair stage's new nets kept off the banks, and an ECO
+=====================================================================================================================
 
 What changed from demod-r9
 --------------------------
@@ -21,7 +21,10 @@ each mended in a run of its own:
 - Repair stage (commit c51d8eb): an SRAM clock pin is balanced only onto a driver within the tree's longest wire
   (300 um) of it, and a new net whose guides run over twice its pins' half perimeter and 200 um more, with its
   pins on one side of the rows, gets an L corridor three gcells wide on Metal2 to Metal5.
-- Repair stage (run demod-r12 only, not committed): the two clock nets over the fanout limit of 8 are split.
+- Repair stage (run demod-r12 only): the two clock nets over the fanout limit of 8 are split in the final session;
+  the split is committed in the ECO instead (below).
+- ECO (commit cc8c4d2, run demod-r13): after the second route, hold is repaired in the shift mode at slow and
+  fast, clock nets over the fanout limit are split, and the functional repairs and routes are repeated.
 
 Runs
 ----
@@ -30,7 +33,7 @@ Demod-r10 is demod-r8's scan-stitched database (the engine of engine-f3, with en
 the stages from the tree on by hand, each stage with the command and thread count that make gives it, on the flow
 of commit ed2755e (the tree stage on 2a82511's ``flow/cts.tcl``). Demod-r11 is the repair stage's final session,
 second route and GDS again from demod-r10's hold database on the flow of commit c51d8eb; demod-r12 the same with
-the clock nets split.
+the clock nets split (the split as commit cc8c4d2 has it, called from the final session).
 
 .. list-table::
    :header-rows: 1
@@ -192,17 +195,78 @@ started from demod-r8's scan-stitched database; the first scan-flush and target 
 - Strict antenna reading: the engine's GDS reports no gate; the top's reports 6 gates between 200.7 and 201.8,
   none over 220, and passes (demod-r7's GDS: 19 over 200, 5 over 220).
 
+The ECO (demod-r13)
+-------------------
+
+Commit cc8c4d2 adds an ECO to the repair stage, which make runs after the second route: ``PART=eco_hold`` repairs
+hold on the final database with the shift mode's constraints at slow and fast (scan_clk clocks every register
+there, so the generated reg_clk does not get in the way, and sign-off's shift-mode hold misses on the AXI inputs
+were timed by no earlier session), and ``PART=eco_final`` splits clock nets over the fanout limit of 8, repeats
+the final session's functional repairs at slow and routes the changes; a second route follows for any net left
+shorted. Run demod-r13 is that ECO on demod-r11's final database, from the checkout of cc8c4d2 by hand with
+make's commands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Session (the flow's own timing)
+     - demod-r13
+   * - eco_hold, shift mode, slow and fast
+     - hold at fast -0.046 ns before, +0.050 ns after; 134 cells new, moved or resized (6 minutes)
+   * - eco_final, func mode, slow
+     - the register clock's two 16-load nets split (4 buffers); 25 cells; 4 detoured new nets given corridors;
+       0 routing markers; setup +0.030 ns, hold +0.175 ns (7 minutes)
+   * - Second route
+     - no net with markers
+
+Sign-off of demod-r13 (whole ``signoff run signoff/demod.toml -j 14 --record`` from the checkout of cc8c4d2):
+SIGNOFF OPEN with 27 checks passed; fanout now passes, and hold passes at slow and typ in both modes.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.063316 ns, u_back_end.last_phase[0]$_DFFE_PN0P_/Q to
+        u_back_end.u_derotator.difference[15]$_DFFE_PP_/D; 4 of 9401 endpoints miss, by 0.1727 ns in all
+   pass hold/func/slow_1p08V_125C 0.010193 ns; typ 0.004317 ns
+   fail hold/func/fast_1p32V_m40C: -0.020172 ns, scan_in[1] to be_first_sample[19]$_DFFE_PN0P_/SCD; 1 of 9397
+   pass hold/shift/slow_1p08V_125C 0.010193 ns; typ 0.006265 ns
+   fail hold/shift/fast_1p32V_m40C: -0.027155 ns, s_axi_wdata[0] to cmd_start$_DFF_PN0_/D; 7 of 9393
+   fail slew/func/slow_1p08V_125C: 14 pins over; worst ret_data[100]$_DFF_P_/D 4.156 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place15839/X 399.4 fF (at most 300)
+   pass fanout at every corner and mode
+   fail slew/func/typ_1p20V_25C (clocks): 528.45 ps (at most 150), bcast_valid[3]$_DFF_PN0_/CLK; 1 of 4179
+   PASS  routing, antenna, drc, lvs; ir drop/VDD 0.1935 %
+
+The flow's timing read +0.030 ns of setup at slow and +0.050 ns of hold at fast in shift where sign-off reads
+-0.063 and -0.027 ns. Sign-off's note on the extraction rules says that its max and min RC are the nominal
+capacitance times 1.12 and 0.88; the flow's repairs read the nominal extraction, and no margin of theirs covers
+the difference yet.
+
+Own checks on demod-r13's final files (make's own-check commands with FINAL=1, one by one, from the same
+checkout): scan flush passes at both levels; flat timing gives setup -0.063 ns at slow and hold -0.025 ns at fast,
+engine 3's ``cfg_`` inputs at 3.908 ns and engine 2's at 3.646 ns against 3.5 ns at slow, and inputs of engines 0
+to 2 up to 0.176 ns early at fast; the latency table misses return setup in bank 2's 4 pairs by 0.052 ns; the
+targets pass but for the engine boundary clock of engines 0 and 1 (0.573 and 0.723 ns at slow) and the clk pins'
+spread (0.682 ns); the strict antenna reading passes on both GDS files (the top's: 6 gates between 200.7 and 201.8, none over 220).
+
+A probe of a second ECO (not committed) with a hold margin of 0.15 ns in eco_hold, a setup margin of 0.15 ns and a
+strong buffer beside each driver whose net still misses the slew or capacitance limit was stopped in its
+eco_final session: at that margin eco_hold put 2,266 cells in, where 0.05 ns had asked for 134, most of them on
+scan paths that sign-off passes.
+
 Left open
 ---------
 
-- Demod-r11's last misses (signoff/pending): setup at 4 endpoints of the back end, hold at 1 or 2 input paths and in
-  shift at the AXI inputs, 21 slew and 3 capacitance pins on long nets, the register clock tree's two 16-load
-  buffers, and one far clock pin. They call for a scripted ECO stage on the routed database rather than another
-  pass of the repair stage: demod-r12, the repair stage's final session again with the two clock nets split,
-  ended at -0.726 ns of setup in the flow's timing on one net that a repair buffer drove through a corridor.
+- Demod-r13's last misses (signoff/pending): setup -0.063 ns at 4 endpoints of the back end, hold at fast at 1
+  input path in func and 7 AXI inputs in shift (by up to 0.027 ns), 14 slew and 2 capacitance pins on long nets,
+  and one far clock pin. The ECO's repairs read the nominal extraction while sign-off scales it; a margin on
+  them, kept to the paths that sign-off reports (0.15 ns on every hold path asked for 2,266 cells), and a strong
+  buffer beside the weak drivers of the remaining long nets are the next step. Demod-r12, the repair stage's final
+  session again with the two clock nets split, ended at -0.726 ns of setup in the flow's timing on one net that a
+  repair buffer drove through a corridor; the ECO, which changes far less, did not.
 - The tree: on demod-r10's final database 63 tree nets still have a load over 300 um from its driver (among them
   repeaters that legalization moved out of the SRAM rows, and ``bcast_valid[3]`` behind the clock slew miss); the
   tree builder leaves the register clock's first-level buffers with 16 loads. Both belong in the tree stage, with a
   full run from the tree.
 - The engines' boundary clock (engines 0 and 1 late against the top's registers) and the four clk pins' spread.
-- Demod-r10 to demod-r12 were run by hand stage by stage with make's commands; make has not rebuilt them end to end.
+- Demod-r10 to demod-r13 were run by hand stage by stage with make's commands; make has not rebuilt them end to end.
