@@ -678,3 +678,49 @@ proc split_clock_fanout {limit buffer} {
   }
   progress "[llength $split] clock nets over a fanout of $limit split: [join $split {, }]"
 }
+
+# A strong buffer beside each driver whose net still misses the slew or capacitance limit
+# repair_design buffers a net for its own wire model, and on a routed database it leaves nets whose routed wire is
+# longer than that model: on the final database of run demod-r13 sign-off found 14 slew and 2 capacitance pins at
+# slow, among them ret_data[100]'s D at 4.156 ns behind a single-strength gate with no stronger size (_44345_, 0.70
+# pF). Each such net (not a clock net) gets a buffer of the given cell beside its driver, which then drives the
+# whole routed net; the driver keeps a short net to the buffer.
+proc buffer_weak_drivers {buffer} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    # The report prints names without the escapes that the netlist's bus brackets carry
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
+    dict set nets [get_full_name $net] [list $net $db_net]
+  }
+  set buffered {}
+  dict for {name objects} $nets {
+    lassign $objects net db_net
+    set driver [driver_iterm $db_net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [string match ${buffer}* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {![llength $loads]} continue
+    lassign [$driver getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $buffer -net $net -load_pins [get_pins $loads] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name weak_driver
+    lappend buffered "$name ([[$inst getMaster] getName], [llength $loads] loads)"
+  }
+  progress "[llength $buffered] nets over the slew or capacitance limit given a $buffer beside their driver: \
+    [join $buffered {, }]"
+}

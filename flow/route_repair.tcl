@@ -162,7 +162,11 @@ if {$part in {hold hold_fast eco_hold}} {
   snapshot
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $route_repair_hold_margin -match_cell_footprint -verbose
+  set margin $route_repair_hold_margin
+  if {$part eq "eco_hold" && [info exists route_eco_hold_margin]} {
+    set margin $route_eco_hold_margin
+  }
+  repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
   legalize_and_release
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${target}_congestion.rpt
   report_corner_slack $report
@@ -284,12 +288,18 @@ set setup_args {}
 if {[info exists route_repair_setup_args]} {
   set setup_args $route_repair_setup_args
 }
+if {$eco && [info exists route_eco_setup_margin]} {
+  lappend setup_args -setup_margin $route_eco_setup_margin
+}
 repair_timing -setup -match_cell_footprint -verbose {*}$setup_args
 if {[info exists route_repair_dont_use]} {
   unset_dont_use $route_repair_dont_use
   set_dont_use $dont_use
 }
 repair_timing -hold -hold_margin $route_repair_hold_margin -match_cell_footprint -verbose
+if {$eco} {
+  buffer_weak_drivers sg13g2_buf_8
+}
 legalize_and_release
 
 # Route again, from the global route up, the nets that the detailed-route stage left with markers

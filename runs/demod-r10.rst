@@ -251,8 +251,8 @@ spread (0.682 ns); the strict antenna reading passes on both GDS files (the top'
 
 A probe of a second ECO (not committed) with a hold margin of 0.15 ns in eco_hold, a setup margin of 0.15 ns and a
 strong buffer beside each driver whose net still misses the slew or capacitance limit was stopped in its
-eco_final session: at that margin eco_hold put 2,266 cells in, where 0.05 ns had asked for 134, most of them on
-scan paths that sign-off passes.
+eco_final session: at that margin eco_hold put 2,266 cells in, where 0.05 ns had asked for 134 and sign-off
+reported 8 hold endpoints (where the cells went was not read).
 
 Left open
 ---------
