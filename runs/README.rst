@@ -259,6 +259,16 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 855
      - 0
      - 3,795,298
+   * - demod-r14
+     - demod
+     - 698e786
+     - sign-off run (extracted), OPEN; the ECO with margins on demod-r11's final database
+     - -0.057
+     - -0.1
+     - +0.006
+     - 855
+     - 0
+     - 3,796,374
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -288,11 +298,12 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
   round the SRAM rows and mended at the tree (branches within 0.08 ns after routing, hold repair 101 cells), the
   engine's abstract given antenna figures (engine-f5) and the strict antenna reading; stopped in the repair stage,
   whose new nets crossed the banks.
-- `demod-r10 <demod-r10.rst>`_ (demod-r10 to demod-r13): the tree's gap links counted once (1,473 hold buffers at the tree), the repair
+- `demod-r10 <demod-r10.rst>`_ (demod-r10 to demod-r14): the tree's gap links counted once (1,473 hold buffers at the tree), the repair
   stage's new nets taken through the gaps or along L guides and corridors, and the SRAM clocks kept near their
   drivers; the top's sign-off at setup -0.061 ns at slow and hold -0.094 ns in shift (demod-r11), and after the
-  repair stage's new ECO at setup -0.063 ns and hold -0.027 ns at fast with fanout closed (demod-r13), still OPEN
-  on slack, clocks and electrical.
+  repair stage's new ECO at setup -0.063 ns and hold -0.027 ns at fast with fanout closed (demod-r13), and with
+  the ECO's margins at setup -0.057 ns with hold met everywhere (demod-r14), still OPEN on slack, clocks and
+  electrical.
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.

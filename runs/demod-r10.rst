@@ -1,4 +1,4 @@
-demod-r10 to demod-r13: the tree's gap links counted once, the repair stage's new nets kept off the banks, and an ECO
+demod-r10 to demod-r14: the tree's gap links counted once, the repair stage's new nets kept off the banks, and an ECO
 =====================================================================================================================
 
 What changed from demod-r9
@@ -25,6 +25,8 @@ each mended in a run of its own:
   the split is committed in the ECO instead (below).
 - ECO (commit cc8c4d2, run demod-r13): after the second route, hold is repaired in the shift mode at slow and
   fast, clock nets over the fanout limit are split, and the functional repairs and routes are repeated.
+- ECO margins (commit 698e786, run demod-r14): hold to 0.08 ns and setup to 0.1 ns, and a strong buffer beside the
+  driver of each net that still misses the slew or capacitance limit.
 
 Runs
 ----
@@ -249,24 +251,59 @@ to 2 up to 0.176 ns early at fast; the latency table misses return setup in bank
 targets pass but for the engine boundary clock of engines 0 and 1 (0.573 and 0.723 ns at slow) and the clk pins'
 spread (0.682 ns); the strict antenna reading passes on both GDS files (the top's: 6 gates between 200.7 and 201.8, none over 220).
 
-A probe of a second ECO (not committed) with a hold margin of 0.15 ns in eco_hold, a setup margin of 0.15 ns and a
-strong buffer beside each driver whose net still misses the slew or capacitance limit was stopped in its
-eco_final session: at that margin eco_hold put 2,266 cells in, where 0.05 ns had asked for 134 and sign-off
-reported 8 hold endpoints (where the cells went was not read).
+The ECO with margins (demod-r14)
+--------------------------------
+
+A probe of a second ECO with a hold margin of 0.15 ns in eco_hold, a setup margin of 0.15 ns and a strong buffer
+beside each driver whose net still misses the slew or capacitance limit was stopped in its eco_final session: at
+that margin eco_hold put 2,266 cells in, where 0.05 ns had asked for 134 and sign-off reported 8 hold endpoints
+(where the cells went was not read). Commit 698e786 sets the margins to 0.08 ns for hold and 0.1 ns for setup and
+keeps the strong buffers (``buffer_weak_drivers``). Run demod-r14 is the ECO of that commit on demod-r11's final
+database, by hand with make's commands:
+
+- eco_hold: 255 cells new, moved or resized; hold at fast in shift +0.080 ns after (6.5 minutes).
+- eco_final: the two clock nets split; a buf_8 beside the drivers of 3 nets over the slew or capacitance limit in
+  the flow's timing (``u_crossbar.g_engine[3].u_tap.lane_data[4]``, ``net21345``, ``cfg_freq_base[13]``); 30
+  cells; 6 detoured new nets given corridors; 0 routing markers; setup +0.055 ns and hold +0.191 ns at slow in
+  the flow's timing (17 minutes). Second route: no net with markers.
+
+Sign-off of demod-r14 (whole ``signoff run signoff/demod.toml -j 15 --record`` from the checkout of commit
+8657835, whose sign-off inputs are those of 698e786): SIGNOFF OPEN with 27 checks passed; hold now passes at every corner in both modes (worst +0.006 ns at
+fast in shift), setup misses at 2 endpoints, and routing, DRC, LVS, antennas, IR drop (0.194%) and fanout pass.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.056803 ns, u_back_end.last_phase[0]$_DFFE_PN0P_/Q to
+        u_back_end.u_derotator.difference[15]$_DFFE_PP_/D; 2 of 9401 endpoints miss, by 0.08155 ns in all
+   pass hold at slow, typ and fast in func and shift
+   fail slew/func/slow_1p08V_125C: 12 pins over; worst ret_data[100]$_DFF_P_/D 4.163 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place15839/X 404.1 fF (at most 300)
+   fail slew/func/typ_1p20V_25C (clocks): 528.81 ps (at most 150), bcast_valid[3]$_DFF_PN0_/CLK; 1 of 4179
+
+The buffer beside ``lane_data[4]``'s driver left ``ret_data[100]``'s D at 4.163 ns: the slew there comes from the
+wire's resistance, which a stronger driver does not shorten; such a net needs buffers along its route.
+
+Own checks on demod-r14's final files (make's own-check commands with FINAL=1 from the same checkout; the target
+check ran again after the sign-off run had written its report, which its first run, started before the end of
+the sign-off run, failed to find): scan flush passes at both levels; flat timing gives setup -0.057 ns at slow and
+hold -0.024 ns at fast (TNS -0.090 ns), engine 3's ``cfg_`` inputs at 3.838 ns and engine 2's at 3.579 ns against
+3.5 ns at slow, and inputs of engines 0 to 2 up to 0.175 ns early at fast; the latency table misses return setup
+in bank 2's 4 pairs by 0.025 ns at M3-S4, every other figure passing (doc/handoff/latency_table.rst); the targets
+pass but for the engine boundary clock of engines 0 and 1 (0.571 and 0.721 ns at slow) and the clk pins' spread
+(0.683 ns); the strict antenna reading passes on both GDS files (the top's: 6 gates between 200.7 and 201.8, none over
+220).
 
 Left open
 ---------
 
-- Demod-r13's last misses (signoff/pending): setup -0.063 ns at 4 endpoints of the back end, hold at fast at 1
-  input path in func and 7 AXI inputs in shift (by up to 0.027 ns), 14 slew and 2 capacitance pins on long nets,
-  and one far clock pin. The ECO's repairs read the nominal extraction while sign-off scales it; a margin on
-  them, kept to the paths that sign-off reports (0.15 ns on every hold path asked for 2,266 cells), and a strong
-  buffer beside the weak drivers of the remaining long nets are the next step. Demod-r12, the repair stage's final
-  session again with the two clock nets split, ended at -0.726 ns of setup in the flow's timing on one net that a
-  repair buffer drove through a corridor; the ECO, which changes far less, did not.
+- Demod-r14's last misses (signoff/pending): setup -0.057 ns at 2 endpoints of the back end, 12 slew and 2
+  capacitance pins on long nets whose slew comes from the wire (they need buffers along the route), and one far
+  clock pin. Demod-r12, the repair stage's final session again with the two clock nets split, ended at -0.726 ns
+  of setup in the flow's timing on one net that a repair buffer drove through a corridor; the ECO, which changes
+  far less, did not.
 - The tree: on demod-r10's final database 63 tree nets still have a load over 300 um from its driver (among them
   repeaters that legalization moved out of the SRAM rows, and ``bcast_valid[3]`` behind the clock slew miss); the
   tree builder leaves the register clock's first-level buffers with 16 loads. Both belong in the tree stage, with a
   full run from the tree.
 - The engines' boundary clock (engines 0 and 1 late against the top's registers) and the four clk pins' spread.
-- Demod-r10 to demod-r13 were run by hand stage by stage with make's commands; make has not rebuilt them end to end.
+- Demod-r10 to demod-r14 were run by hand stage by stage with make's commands; make has not rebuilt them end to end.
