@@ -144,9 +144,10 @@ build/engine/final.odb build/engine/final.def &: build/engine/global_route.odb b
 	$(call openroad,detail_route,engine,,,$(route_threads_engine))
 
 # The top's detailed route is repaired on its extracted parasitics before it is final, and a net that the repair
-# leaves shorted gets a second route (flow/route_fix.tcl). An ECO then repairs what the routed database still misses,
-# in the repair stage's way (PART=eco_hold, eco_final), and its own shorted nets get a second route too. The
-# detailed-route stage writes final.*, which this rule keeps as the routed database for the repair stage.
+# leaves shorted gets a second route (flow/route_fix.tcl). An ECO then routes detoured nets again (PART=eco_route)
+# and repairs what the routed database still misses in the repair stage's way (PART=eco_hold, eco_final), and its
+# own shorted nets get a second route too. The detailed-route stage writes final.*, which this rule keeps as the
+# routed database for the repair stage.
 build/demod/routed.odb: build/demod/global_route.odb build/demod/stamps/detail_route
 	$(call openroad,detail_route,demod,,,$(route_threads_demod))
 	mv build/demod/final.odb build/demod/routed.odb
@@ -158,6 +159,7 @@ build/demod/final.odb build/demod/final.def &: build/demod/routed.odb build/demo
 	$(call openroad,route_repair,demod,PART=hold_fast,_hold_fast)
 	$(call openroad,route_repair,demod,PART=final,_final,$(route_threads_demod))
 	$(call openroad,route_fix,demod,,,$(route_threads_demod))
+	$(call openroad,route_repair,demod,PART=eco_route,_eco_route,$(route_threads_demod))
 	$(call openroad,route_repair,demod,PART=eco_hold,_eco_hold)
 	$(call openroad,route_repair,demod,PART=eco_final,_eco_final,$(route_threads_demod))
 	$(call openroad,route_fix,demod,,_eco,$(route_threads_demod))

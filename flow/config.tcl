@@ -11,6 +11,10 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
+# Capacitance scale of the extraction at each corner that is not nominal, as sign-off's (extract_routes in
+# flow/load.tcl)
+set extraction_c_scale {slow 1.12 fast 0.88}
+
 proc cell_lib {corner} {
   return $::platform/lib/sg13g2_stdcell_[dict get $::corner_names $corner].lib
 }

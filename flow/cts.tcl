@@ -154,32 +154,6 @@ if {[info exists clock_buffers_by_sram_rows] && $clock_buffers_by_sram_rows} {
 # then put 1,975 hold buffers on the tree, most of them in the bank channel. A gap buffer's input now counts as the end
 # of a link, and with the far buffer alone the tree stage of run demod-r10 put 61 gap buffers and 1,473 hold buffers on
 # the same placed database (demod-r8, without the gap links and repeaters: 1,091).
-proc row_gaps {row} {
-  lassign $row y0 y1
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set spans {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] < $y1 && [$box yMax] > $y0} {
-      lappend spans [list [$box xMin] [$box xMax]]
-    }
-  }
-  set gaps {}
-  set x [$core xMin]
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span x0 x1
-    if {$x0 - $x >= 20000} {
-      lappend gaps [list $x $x0]
-    }
-    set x [expr {max($x, $x1)}]
-  }
-  if {[$core xMax] - $x >= 20000} {
-    lappend gaps [list $x [$core xMax]]
-  }
-  return $gaps
-}
 proc place_gap_buffers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -217,23 +191,12 @@ proc place_gap_buffers {} {
         set row [lindex $rows [expr {$direction > 0 ? $here : $here - 1}]]
         lassign $row y0 y1
         set lx [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-        set best ""
-        foreach gap [row_gaps $row] {
-          set gx [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
-          set cost [expr {abs($dx - $gx) + abs($lx - $gx)}]
-          if {$best eq "" || $cost < [lindex $best 1]} {
-            set best [list $gx $cost]
-          }
-        }
-        if {$best eq ""} {
-          error "clock_gap_buffers: no gap in the SRAM row at $y0"
-        }
-        set gx [expr {[lindex $best 0] / double($dbu)}]
+        set gx [expr {[nearest_gap $row $dx $lx] / double($dbu)}]
         set far_y [expr {($direction > 0 ? $y1 + $mouth : $y0 - $mouth) / double($dbu)}]
         set sta_net [get_nets [$net getName]]
-        insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net -load_pins [get_pins $far] -location [list $gx $far_y] \
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net -load_pins [iterm_pins $far_iterms] -location [list $gx $far_y] \
           -buffer_name clock_gap
-        set far_buffer [driver_of [lindex $far_iterms 0]]
+        set far_buffer [inserted_driver [$driver getInst] [lindex $far_iterms 0]]
         [[$far_buffer findITerm X] getNet] setSigType CLOCK
         incr links
         set found 1

@@ -36,28 +36,16 @@ global_connect
 check_placement -verbose
 
 # Count what the router left
-set markers 0
-if {[file exists $build/reports/detail_route_drc.rpt]} {
-  set channel [open $build/reports/detail_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set markers [count_markers $build/reports/detail_route_drc.rpt]
 progress "$markers routing markers"
 
 # Write the final database and netlist before any extraction, which drops the router's patches
-save_checkpoint final
-write_def $build/final.def
-write_verilog $build/final.v
-progress "wrote $build/final.odb, final.def and final.v"
+write_final
 
 # Time on extracted parasitics
-# One extraction at the rules' nominal corner serves both library corners here, so these figures are estimates.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner [get_scenes] {
-  read_spef -corner $corner $build/final.spef
-}
+# Sign-off's extraction, each library corner with its own capacitance scale (extract_routes, flow/load.tcl)
+extract_routes final
+read_corner_spefs final {slow fast}
 report_corner_slack detail_route
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   > $build/reports/detail_route_worst.txt

@@ -125,10 +125,121 @@ proc set_wire_estimates {} {
 proc save_checkpoint {stage} {
   write_db $::build/$stage.odb
 }
+# The final database, DEF and netlist of a level
+proc write_final {} {
+  save_checkpoint final
+  write_def $::build/final.def
+  write_verilog $::build/final.v
+  progress "wrote $::build/final.odb, final.def and final.v"
+}
+
+# Markers in a detailed router's report; none where the router wrote no report
+proc count_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set channel [open $path]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
+}
 
 # Print a progress line that the make log shows
 proc progress {text} {
   puts "$::stage: $text"
+}
+
+# Timing pins of database pins, by exact name
+# get_pins takes its arguments as patterns, and given a list of names whose cells carry escaped bus brackets
+# (ret_data\[100\]$_DFF_P_/D) it matched nothing, with only a warning (STA-0363): the tree stage of run demod-r10
+# lost 33 of its gap and wire buffers so (RSZ-3015, no loads), among them the links to three engines' clk pins and
+# two SRAMs' clock pins, and the ECO of run demod-r14 left its buffers beside weak drivers without loads. A pin
+# that has no timing pin stops the session.
+proc iterm_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "no timing pin $name"
+  }
+  return $pin
+}
+proc iterm_pins {iterms} {
+  return [lmap iterm $iterms {iterm_pin $iterm}]
+}
+# The cell that an insert_buffer made: the driver of the first load pin, which must not be the net's old driver
+proc inserted_driver {old_driver load} {
+  set inst [driver_of $load]
+  if {$inst eq $old_driver} {
+    error "insert_buffer put no buffer before [[$load getInst] getName]/[[$load getMTerm] getName]"
+  }
+  return $inst
+}
+
+# Extract the routed database as sign-off does
+# Sign-off extracts with the kit's rules and the technology LEF's cut resistances, and takes the slow corner's max
+# RC and the fast corner's min RC as the nominal capacitance times 1.12 and 0.88 (the C_UNIT of its SPEF files in
+# run demod-r14). The database keeps the cut resistances of the platform's setRC.tcl from the floorplan, 2 ohm a
+# Via1 to Via4 cut against the LEF's 20, so the flow's extraction had read the routes faster than sign-off: +0.030
+# against -0.063 ns of setup at slow on the final database of run demod-r13. extract_routes writes NAME.spef at
+# nominal and NAME_CORNER.spef for each corner that extraction_c_scale scales; corner_spef names the file that a
+# corner takes, and read_corner_spefs reads it for one corner or for each of several.
+proc lef_cut_resistances {path} {
+  set found {}
+  set layer ""
+  set cut 0
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    set words [regexp -all -inline {[^\s;]+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set cut 0 }
+      TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+      RESISTANCE { if {$layer ne "" && $cut} { dict set found $layer [lindex $words 1] } }
+      END { set layer ""; set cut 0 }
+    }
+  }
+  close $channel
+  if {![dict size $found]} {
+    error "no cut resistance in $path"
+  }
+  return $found
+}
+proc extract_routes {name} {
+  set tech [[ord::get_db] getTech]
+  dict for {layer ohms} [lef_cut_resistances $::tech_lef] {
+    set found [$tech findLayer $layer]
+    if {$found eq "NULL"} {
+      error "extract_routes: no layer $layer in the database"
+    }
+    $found setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $::build/$name.spef
+  dict for {corner scale} $::extraction_c_scale {
+    set channel [open $::build/$name.spef]
+    set text [read $channel]
+    close $channel
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+      error "extract_routes: no C_UNIT 1 PF line in $::build/$name.spef"
+    }
+    set channel [open $::build/${name}_$corner.spef w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+  progress "extracted to $::build/$name.spef, with [join [lmap {corner scale} $::extraction_c_scale {format "%s (C x %s)" ${name}_$corner.spef $scale}] {, }]"
+}
+proc corner_spef {name corner} {
+  return [expr {[dict exists $::extraction_c_scale $corner] ? "$::build/${name}_$corner.spef" : "$::build/$name.spef"}]
+}
+# One corner loaded, or each of several as its scene
+proc read_corner_spefs {name corners} {
+  if {[llength $corners] == 1} {
+    read_spef [corner_spef $name [lindex $corners 0]]
+    return
+  }
+  foreach corner $corners {
+    read_spef -corner $corner [corner_spef $name $corner]
+  }
 }
 
 # Standard cell area in um2, with every flop counted as its scan twin
@@ -251,6 +362,34 @@ proc sram_rows {} {
     }
   }
   return [lsort -integer -index 0 $rows]
+}
+# Gaps of an SRAM row {y0 y1}: x spans of at least 20 um between the blocks that reach into the row, and to the
+# core's edges
+proc row_gaps {row} {
+  lassign $row y0 y1
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set gaps {}
+  set x [$core xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {$x0 - $x >= 20000} {
+      lappend gaps [list $x $x0]
+    }
+    set x [expr {max($x, $x1)}]
+  }
+  if {[$core xMax] - $x >= 20000} {
+    lappend gaps [list $x [$core xMax]]
+  }
+  return $gaps
 }
 proc row_side {y rows} {
   set side 0
@@ -445,7 +584,7 @@ proc buffer_bank_crossings {banks legalize congestion_report {unrouted_only 0}} 
           if {![$iterm isInputSignal]} continue
           lassign [$iterm getAvgXY] found x y
           if {$driver_below ? $y > $top : $y < $bottom} {
-            lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lappend far [iterm_pin $iterm]
           }
         }
         if {[llength $far]} break
@@ -472,7 +611,7 @@ proc buffer_bank_crossings {banks legalize congestion_report {unrouted_only 0}} 
       foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
         if {[$iterm isInputSignal] && ($driver_below ? $y > $top : $y < $bottom)} {
-          lappend far_input [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          lappend far_input [iterm_pin $iterm]
         }
       }
       insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -load_pins $far_input -location [list $gx $near_y] -buffer_name gap_buffer
@@ -501,8 +640,10 @@ proc gcell_span {lines value {halo 0}} {
   error "point $value outside the gcell grid"
 }
 # With a halo of n gcells, each leg is 2n + 1 gcells wide, and with wide the legs take Metal5 beside Metal3 and
-# Metal4 beside Metal2.
-proc set_l_guides {net {halo 0} {wide 0}} {
+# Metal4 beside Metal2. With through_gaps, a load across an SRAM row from the driver takes a Z: Metal3 along the
+# driver's gcell row to the column of the gap nearest both pins (gap_column), Metal2 along that column through the
+# row to the load's gcell row, and Metal3 along that row to the load.
+proc set_l_guides {net {halo 0} {wide 0} {through_gaps 0}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set grid [$block getGCellGrid]
@@ -517,9 +658,10 @@ proc set_l_guides {net {halo 0} {wide 0}} {
       lappend loads $iterm
     }
   }
-  if {$driver eq "" || ![llength $loads]} {
-    error "[$net getName]: L guides take one driver and its loads"
+  if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
+    error "[$net getName]: L guides take one driver and its loads, and no port"
   }
+  set rows [expr {$through_gaps ? [sram_rows] : {}}]
   set horizontal [expr {$wide ? {Metal3 Metal5} : {Metal3}}]
   set vertical [expr {$wide ? {Metal2 Metal4} : {Metal2}}]
   set ends [expr {$wide ? {Metal1 Metal2 Metal3 Metal4 Metal5} : {Metal1 Metal2 Metal3}}]
@@ -534,11 +676,18 @@ proc set_l_guides {net {halo 0} {wide 0}} {
     lassign [$load getAvgXY] found lx ly
     lassign [gcell_span $grid_x $lx $halo] lx0 lx1
     lassign [gcell_span $grid_y $ly $halo] ly0 ly1
+    set column [expr {$through_gaps ? [gap_column $dx $dy $lx $ly $rows] : $dx}]
+    lassign [gcell_span $grid_x $column $halo] cx0 cx1
+    if {$column != $dx} {
+      foreach layer $horizontal {
+        lappend guides $layer [expr {min($cx0, $dx0)}] $dy0 [expr {max($cx1, $dx1)}] $dy1
+      }
+    }
     foreach layer $horizontal {
-      lappend guides $layer [expr {min($lx0, $dx0)}] $ly0 [expr {max($lx1, $dx1)}] $ly1
+      lappend guides $layer [expr {min($lx0, $cx0)}] $ly0 [expr {max($lx1, $cx1)}] $ly1
     }
     foreach layer $vertical {
-      lappend guides $layer $dx0 [expr {min($ly0, $dy0)}] $dx1 [expr {max($ly1, $dy1)}]
+      lappend guides $layer $cx0 [expr {min($ly0, $dy0)}] $cx1 [expr {max($ly1, $dy1)}]
     }
     foreach layer $ends {
       lappend guides $layer $lx0 $ly0 $lx1 $ly1
@@ -552,6 +701,72 @@ proc set_l_guides {net {halo 0} {wide 0}} {
     set layer [$tech findLayer $layer]
     odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
+}
+# The column in which a wire from (dx, dy) to (lx, ly) crosses the SRAM rows between them: the driver's own where
+# no row lies between, else the centre of the gap of the first row crossed that is nearest both pins
+proc gap_column {dx dy lx ly rows} {
+  set crossed {}
+  foreach row $rows {
+    lassign $row y0 y1
+    set middle [expr {($y0 + $y1) / 2}]
+    if {($dy - $middle) * ($ly - $middle) < 0} {
+      lappend crossed [list [expr {abs($dy - $middle)}] $row]
+    }
+  }
+  if {![llength $crossed]} {
+    return $dx
+  }
+  set first [lindex [lsort -integer -index 0 $crossed] 0 1]
+  return [nearest_gap $first $dx $lx]
+}
+# Centre of the gap of a row nearest two columns, in database units
+proc nearest_gap {row x0 x1} {
+  set best ""
+  foreach gap [row_gaps $row] {
+    set gx [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
+    set cost [expr {abs($x0 - $gx) + abs($x1 - $gx)}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $gx $cost]
+    }
+  }
+  if {$best eq ""} {
+    error "nearest_gap: no gap in the SRAM row at [lindex $row 0]"
+  }
+  return [lindex $best 0]
+}
+
+# Guides of a net against its pins' span
+# Returns the guides' length, each guide counted beyond one gcell so that the pins' gcells count nothing, and the
+# half perimeter of the pins' box, in database units; a net with a port or without guides gives {0 0}.
+proc guide_detour {net} {
+  set guides [$net getGuides]
+  if {![llength $guides] || [llength [$net getBTerms]]} {
+    return {0 0}
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return {0 0}
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]}]
+  set length 0
+  foreach guide $guides {
+    set box [$guide getBox]
+    incr length [expr {abs([$box dx] - [$box dy])}]
+  }
+  return [list $length $span]
+}
+# A net detoured for congestion: guides over twice its pins' half perimeter and 200 um more
+proc detoured {net} {
+  lassign [guide_detour $net] length span
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {$length > 2 * $span + 200 * $dbu}]
 }
 
 # Driver of a net, as a pin and as a cell
@@ -610,29 +825,28 @@ proc repeat_long_clock_wires {max_um} {
       lassign $group gx gy members
       set xs {}
       set ys {}
-      set pins {}
       foreach iterm $members {
         lassign [$iterm getAvgXY] found x y
         lappend xs $x
         lappend ys $y
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
       set cx [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
       set cy [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
       set segments [expr {int(ceil((abs($cx - $dx) + abs($cy - $dy)) / double($limit)))}]
       # From the loads back to the driver: each new buffer drives the one before it
-      set load_pins [get_pins $pins]
+      set load_pins [iterm_pins $members]
       set first [lindex $members 0]
+      set old_driver [$driver getInst]
       for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
         set fraction [expr {double($k) / $segments}]
         set x [expr {($dx + ($cx - $dx) * $fraction) / $dbu}]
         set y [expr {($dy + ($cy - $dy) * $fraction) / $dbu}]
         insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $load_pins \
           -location [list $x $y] -buffer_name clock_wire
-        set repeater [driver_of $first]
+        set repeater [inserted_driver $old_driver $first]
         [[$repeater findITerm X] getNet] setSigType CLOCK
-        set load_pins [get_pins "[$repeater getName]/A"]
         set first [$repeater findITerm A]
+        set load_pins [iterm_pins [list $first]]
         incr buffers
       }
       incr chains
@@ -668,11 +882,11 @@ proc split_clock_fanout {limit buffer} {
       set group [lrange $loads $start [expr {$start + $size - 1}]]
       set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
       set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
-      set pins [lmap load $group {set iterm [lindex $load 2]; format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-      insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins [get_pins $pins] -location [list $cx $cy] \
+      set iterms [lmap load $group {lindex $load 2}]
+      set old_driver [[driver_iterm $net] getInst]
+      insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins [iterm_pins $iterms] -location [list $cx $cy] \
         -buffer_name clock_split
-      set first [lindex [lindex $group 0] 2]
-      [[[driver_of $first] findITerm X] getNet] setSigType CLOCK
+      [[[inserted_driver $old_driver [lindex $iterms 0]] findITerm X] getNet] setSigType CLOCK
     }
     lappend split "$name ([llength $loads] loads, $groups buffers)"
   }
@@ -694,7 +908,9 @@ proc buffer_weak_drivers {buffer} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     # The report prints names without the escapes that the netlist's bus brackets carry
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {![llength $pin]} continue
+    if {[llength $pin] != 1} {
+      error "buffer_weak_drivers: no pin $name"
+    }
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
     set db_net [sta::sta_to_db_net $net]
@@ -711,14 +927,15 @@ proc buffer_weak_drivers {buffer} {
     set loads {}
     foreach iterm [$db_net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend loads $iterm
       }
     }
     if {![llength $loads]} continue
     lassign [$driver getAvgXY] found x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $buffer -net $net -load_pins [get_pins $loads] \
+    insert_buffer -buffer_cell $buffer -net $net -load_pins [iterm_pins $loads] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name weak_driver
+    inserted_driver $inst [lindex $loads 0]
     lappend buffered "$name ([[$inst getMaster] getName], [llength $loads] loads)"
   }
   progress "[llength $buffered] nets over the slew or capacitance limit given a $buffer beside their driver: \

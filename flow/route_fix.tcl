@@ -37,24 +37,13 @@ foreach name $marked {
 progress "[llength $marked] nets with new guides: $marked"
 
 detailed_route -output_drc $build/reports/route_fix_drc.rpt -verbose 1 -droute_end_iter $detail_route_iterations
-set markers 0
-if {[file exists $build/reports/route_fix_drc.rpt]} {
-  set channel [open $build/reports/route_fix_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set markers [count_markers $build/reports/route_fix_drc.rpt]
 progress "$markers routing markers"
 tee -file $build/reports/route_fix_antennas.txt {
   check_antennas
 }
 
-save_checkpoint final
-write_def $build/final.def
-write_verilog $build/final.v
-progress "wrote $build/final.odb, final.def and final.v"
+write_final
 
 # Extract the final routes for the hand-off SPEF, after the files are written
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-progress "wrote $build/final.spef"
+extract_routes final

@@ -13,8 +13,9 @@ source flow/load.tcl
 # With both corners loaded reg_clk, a generated clock, carries the slow corner's latency at the fast one and shows
 # hold misses of up to 1.8 ns that sign-off, one corner at a time, does not see, so hold to and from the clocks
 # that the level names (cts_hold_skip_clocks) is left to the second session, with the fast corner alone.
-# An ECO follows on the final database (eco_hold, eco_final): the last misses that sign-off reports are repaired
-# in the same way, hold with the shift mode's constraints at both corners, where scan_clk clocks every register and
+# An ECO follows on the final database (eco_route, eco_hold, eco_final): detoured nets that the misses run through
+# are routed again through corridors, and the last misses that sign-off reports are then repaired in the same
+# way as before, hold with the shift mode's constraints at both corners, where scan_clk clocks every register and
 # no generated clock stands in the way, then the slow corner's repairs in the functional mode and the routes. In
 # run demod-r11 sign-off left hold misses in shift on AXI inputs to reg_clk registers that no session of the
 # repair stage times, slew and capacitance on 24 pins, setup -0.061 ns at 4 endpoints and two clock nets over the
@@ -22,17 +23,10 @@ source flow/load.tcl
 set part $::env(PART)
 set eco [expr {$part in {eco_hold eco_final}}]
 
-proc extract_routes {name} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  write_spef $::build/$name.spef
-}
-
 if {$part eq "extract"} {
   read_db $build/routed.odb
   read_libraries {slow}
   extract_routes routed
-  progress "extracted the routed database to $build/routed.spef"
   exit
 }
 
@@ -116,6 +110,114 @@ proc legalize_and_release {} {
   progress "[llength $moved] cells new, moved or resized; [dict size $dirty] nets changed, $wires of them lost their wires"
 }
 
+# Route the nets that have no wire in detail, repair what they break of the antenna rules in at most three rounds,
+# fill the rows again and return the markers left; the router's report is reports/NAME_drc.rpt and the antenna
+# check's reports/NAME_antennas.txt. Without -allow_congestion the diodes' incremental global route stopped on the
+# congested guides (DRT-0352), and one round left 9 nets over the ratio (run demod-r5).
+proc route_changed_nets {name} {
+  set report $::build/reports/${name}_drc.rpt
+  set route_args {}
+  if {[info exists ::detail_route_iterations]} {
+    lappend route_args -droute_end_iter $::detail_route_iterations
+  }
+  detailed_route -output_drc $report -verbose 1 {*}$route_args
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas]} break
+    progress "antenna repair round $round"
+    repair_antennas sg13g2_antennanp -allow_congestion
+    detailed_route -output_drc $report -verbose 1 {*}$route_args
+  }
+  tee -file $::build/reports/${name}_antennas.txt {
+    check_antennas
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  set markers [count_markers $report]
+  progress "$markers routing markers"
+  return $markers
+}
+
+# The ECO's first session: new routes for the detoured nets that sign-off's misses run through
+# On the final database of run demod-r14 (sign-off's slow parasitics) every slew and capacitance miss was a net
+# across a bank row that the router had taken round the row's end or through a far gap, for want of room in the
+# near one (ret_data[100]'s D: 0.70 pF of wire for a span of 370 um, its guides out to the core's left edge), and
+# six tree nets were detoured so, among them bank 2's SRAM clock (1.73 mm of guides for 348 um, 0.42 ns of slew
+# at the gap buffer) and the correlator's branch to bcast_valid[3] (2.64 mm for 915 um). Each detoured clock net,
+# each detoured net with a pin over the slew or capacitance limit and each detoured net on a path within the setup
+# margin at slow gets an L or Z corridor through the nearest gap (set_l_guides, flow/load.tcl) and is routed again
+# in detail; the sessions after it repair on the new routes' extraction.
+if {$part eq "eco_route"} {
+  read_db $build/final.odb
+  apply_block_antenna_models
+  read_libraries {slow}
+  read_sdc constraints/${level}_func.sdc
+  set_wire_estimates
+  read_corner_spefs final slow
+  set_routing_layers -signal $signal_layers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  report_corner_slack route_eco_route_before
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set candidates [$net getName] [list $net clock]
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "eco_route: no pin $name"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set candidates [$net getName] [list $net electrical]
+  }
+  set margin [expr {[info exists route_eco_setup_margin] ? $route_eco_setup_margin : 0}]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [get_property $path points] {
+      set pin [get_property $pin pin]
+      if {[get_property $pin is_port]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      set net [sta::sta_to_db_net $net]
+      if {![dict exists $candidates [$net getName]]} {
+        dict set candidates [$net getName] [list $net setup]
+      }
+    }
+  }
+  set guided {}
+  set counts {}
+  dict for {name entry} $candidates {
+    lassign $entry net reason
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] || [driver_iterm $net] eq ""} continue
+    if {![detoured $net]} continue
+    lassign [guide_detour $net] length span
+    set_l_guides $net 1 1 1
+    dict incr counts $reason
+    lappend guided [format "%s (%s, %.0f um of guides for %.0f um)" $name $reason [expr {double($length) / $dbu}] \
+      [expr {double($span) / $dbu}]]
+  }
+  progress "[llength $guided] detoured nets given corridors through the gaps ($counts): [join $guided {, }]"
+  if {![llength $guided]} {
+    progress "no net to route again; final.* stay"
+    exit
+  }
+  remove_fillers
+  set markers [route_changed_nets route_eco_route]
+  if {$markers} {
+    error "eco_route: $markers routing markers left (build/demod/reports/route_eco_route_drc.rpt)"
+  }
+  write_final
+  extract_routes final
+  read_corner_spefs final slow
+  report_corner_slack route_eco_route
+  exit
+}
+
 if {$part in {hold hold_fast eco_hold}} {
   set mode func
   set spef routed
@@ -141,17 +243,13 @@ if {$part in {hold hold_fast eco_hold}} {
   read_libraries $corners
   read_sdc constraints/${level}_$mode.sdc
   set_wire_estimates
+  read_corner_spefs $spef $corners
   if {[llength $corners] > 1} {
-    foreach corner $corners {
-      read_spef -corner $corner $build/$spef.spef
-    }
     if {$mode eq "func" && [info exists cts_hold_skip_clocks]} {
       set_false_path -hold -to [get_clocks $cts_hold_skip_clocks]
       set_false_path -hold -from [get_clocks $cts_hold_skip_clocks]
       progress "hold to and from $cts_hold_skip_clocks left to the session with the fast corner alone"
     }
-  } else {
-    read_spef $build/$spef.spef
   }
   set_dont_use $dont_use
   report_corner_slack ${report}_before
@@ -202,9 +300,11 @@ proc balance_port_registers {limit} {
     [lmap path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {get_property $path startpoint}]]
   foreach pin $ends {
     # Flops only: a clock gate has a clock pin too, and delaying it delays its whole branch
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    set clock_pin [get_pins -quiet $cell/CLK]
-    if {[llength $clock_pin] && [llength [get_pins -quiet $cell/D]]} {
+    # By the database's pins: a pattern of the cell's name matches nothing where it holds bus brackets
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm ne "NULL" && [$inst findITerm D] ne "NULL"} {
+      set clock_pin [iterm_pin $clock_iterm]
       dict set pins [get_full_name $clock_pin] $clock_pin
     }
   }
@@ -239,7 +339,7 @@ apply_block_antenna_models
 read_libraries {slow}
 read_sdc constraints/${level}_func.sdc
 set_wire_estimates
-read_spef $build/[expr {$eco ? "final" : "routed"}].spef
+read_corner_spefs [expr {$eco ? "final" : "routed"}] slow
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 dict for {layer adjustment} $layer_adjustments {
@@ -361,84 +461,30 @@ if {[llength $banks]} {
 # A new net whose guides run over twice its pins' half perimeter and 200 um more detoured for congestion: in run
 # demod-r10 the repair's buffers on the engines' configuration inputs drove nets of 800 um spans that the
 # incremental route took up through the bank gaps and back (241 guides each), with 1.31 to 1.35 pF of routed wire
-# and the worst setup slack at slow, -1.840 ns. Each such net with all its pins on one side of the rows gets an L
-# corridor three gcells wide on Metal2 to Metal5 (flow/load.tcl), where the detailed router, which can move the
-# routes beside it, finds its way.
-set rows [sram_rows]
+# and the worst setup slack at slow, -1.840 ns. Each such net gets an L corridor three gcells wide on Metal2 to
+# Metal5 (flow/load.tcl), where the detailed router, which can move the routes beside it, finds its way; a load
+# across a bank row takes a Z through the nearest gap.
 set dbu [$block getDbUnitsPerMicron]
 set detoured {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [llength [$net getBTerms]]} continue
   if {[info exists guided] && [$net getName] in $guided} continue
-  set guides [$net getGuides]
-  if {![llength $guides]} continue
-  set xs {}
-  set ys {}
-  set sides {}
-  set drivers 0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-    lappend sides [row_side $y $rows]
-    incr drivers [$iterm isOutputSignal]
-  }
-  if {$drivers != 1 || [llength [lsort -unique $sides]] != 1} continue
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
-    - [tcl::mathfunc::min {*}$ys]}]
-  set length 0
-  foreach guide $guides {
-    set box [$guide getBox]
-    # A guide one gcell wide counts its length beyond that gcell, so that the pins' gcells count nothing
-    incr length [expr {abs([$box dx] - [$box dy])}]
-  }
-  if {$length > 2 * $span + 200 * $dbu} {
-    set_l_guides $net 1 1
-    lappend detoured [format "%s (%.0f um of guides for %.0f um)" [$net getName] [expr {double($length) / $dbu}] \
-      [expr {double($span) / $dbu}]]
-  }
+  if {[driver_iterm $net] eq "" || ![detoured $net]} continue
+  lassign [guide_detour $net] length span
+  set_l_guides $net 1 1 1
+  lappend detoured [format "%s (%.0f um of guides for %.0f um)" [$net getName] [expr {double($length) / $dbu}] \
+    [expr {double($span) / $dbu}]]
 }
 progress "[llength $detoured] new nets detoured for congestion given L corridors: [join $detoured {, }]"
 
-# Route the changed nets in detail, and repair what they break of the antenna rules
-set route_args {}
-if {[info exists detail_route_iterations]} {
-  lappend route_args -droute_end_iter $detail_route_iterations
-}
-detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1 {*}$route_args
-# At most three antenna rounds. Without -allow_congestion the diodes' incremental global route stopped on the
-# congested guides (DRT-0352), and one round left 9 nets over the ratio (run demod-r5).
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas]} break
-  progress "antenna repair round $round"
-  repair_antennas sg13g2_antennanp -allow_congestion
-  detailed_route -output_drc $build/reports/route_repair_drc.rpt -verbose 1 {*}$route_args
-}
-tee -file $build/reports/route_repair_antennas.txt {
-  check_antennas
-}
+# Route the changed nets in detail, repair what they break of the antenna rules and fill the rows again
+route_changed_nets route_repair
 
-# Fill the rows again
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-set markers 0
-if {[file exists $build/reports/route_repair_drc.rpt]} {
-  set channel [open $build/reports/route_repair_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-progress "$markers routing markers"
-
-save_checkpoint final
-write_def $build/final.def
-write_verilog $build/final.v
-progress "wrote $build/final.odb, final.def and final.v"
+write_final
 
 # Time on the extracted routes after the repair, at the slow corner
 extract_routes final
-read_spef $build/final.spef
+read_corner_spefs final slow
 report_corner_slack route_repair
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   > $build/reports/route_repair_worst.txt

@@ -18,8 +18,10 @@ read_db $build/$source.odb
 read_libraries $corner
 read_sdc constraints/${level}_func.sdc
 if {$routed} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  # Sign-off's extraction with the corner's capacitance scale (extract_routes, flow/load.tcl), in files of the
+  # session's own
+  extract_routes views_$corner
+  read_corner_spefs views_$corner $corner
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
