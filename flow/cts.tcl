@@ -418,9 +418,10 @@ dict for {gate_name pins} $branches {
 
 # Clock the SRAMs with the registers
 # The tree builder puts the SRAMs on its macro tree with the engines and balances them to the engines' internal
-# insertion delay, which the views give. Where the level asks (balance_sram_clocks), each SRAM clock pin is
-# balanced to the free registers' mean here, on placement estimates, and again on the extracted routes in the
-# repair after routing (balance_sram_clock_pins in flow/load.tcl).
+# insertion delay, which the views give. Where the level asks (balance_sram_clocks), each SRAM clock pin moves onto
+# the tree net nearby whose loads arrive nearest the registers that capture its read data, no later than the free
+# registers' mean, here on placement estimates and again on the extracted routes in the repair after routing
+# (balance_sram_clock_pins in flow/load.tcl).
 if {[info exists balance_sram_clocks] && $balance_sram_clocks} {
   balance_sram_clock_pins $target $step_buffer 1
 }

@@ -414,6 +414,93 @@ proc clock_buffer_driver {net} {
   return ""
 }
 
+# Clock the SRAMs with the registers that capture their read data
+# An SRAM's read path binds: at slow its clock-to-output is about 7.0 ns of the 8.68 ns period, and the capture
+# register's setup time 0.49 ns at the slew that the SRAM's output gives. The tree builder hangs the SRAMs on its
+# macro tree behind the delay chain that balances the engines' internal flops, and in the tree stage of run
+# demod-r16 the bank SRAMs' A_CLK arrived at 4.17 to 4.33 ns at slow, where the registers that capture their read
+# data took theirs at 3.55 to 3.63 ns and the free registers at 3.75 ns on average; no buffer up the SRAM's own
+# branch lay near it, and setup at slow after the tree's repair was -0.694 ns (bank 3's read into read_capture[1]).
+# Each SRAM clock pin now aims at the mean arrival of the registers that capture what its port reads (A_DOUT for
+# A_CLK, B_DOUT for B_CLK), or at the free registers' mean where its read data reach no register, and never later
+# than that mean: a later clock only takes hold margin from the SRAM's inputs. It takes the net, up its own branch
+# or anywhere on the free tree (buffers only between it and the clock port), whose loads arrive nearest that aim,
+# among nets whose driver stands on the pin's side of the SRAM rows within the tree's longest wire
+# (clock_max_wire_um) of it and that have fewer loads than the kit's fanout limit of 8; the buffers that then drive
+# nothing go. Where the pin still arrives over 0.06 ns early, step buffers in front of it delay it. On the tree
+# database of run demod-r16 this took the bank SRAMs' A_CLK to 3.54 to 3.67 ns and the slow corner's setup before
+# repair from -0.694 to -0.138 ns, and 98 buffers of the macro tree's delay chains went.
+proc sram_capture_target {iterm target} {
+  set inst [$iterm getInst]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set outs {}
+  foreach other [$inst getITerms] {
+    if {[string match "${port}_DOUT*" [[$other getMTerm] getName]] && [$other getNet] ne "NULL"} {
+      lappend outs [iterm_pin $other]
+    }
+  }
+  if {![llength $outs]} {
+    return [list $target 0]
+  }
+  set clock_pins {}
+  foreach path [find_timing_paths -through $outs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set end_name [get_full_name $end]
+    set slash [string last / $end_name]
+    if {$slash < 0} continue
+    set clock_pin [sta::find_pin "[string range $end_name 0 [expr {$slash - 1}]]/CLK"]
+    if {$clock_pin eq "" || $clock_pin eq "NULL"} continue
+    dict set clock_pins [get_full_name $clock_pin] $clock_pin
+  }
+  if {![dict size $clock_pins]} {
+    return [list $target 0]
+  }
+  set sum 0.0
+  dict for {name pin} $clock_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [list [expr {$sum / [dict size $clock_pins]}] [dict size $clock_pins]]
+}
+
+# Whether a clock net hangs on the clock port through buffers alone, with no gate between
+proc free_clock_net {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [clock_buffer_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Free tree nets that could take one more load: {net x y loads arrival}, arrival at the net's loads
+proc free_clock_taps {limit} {
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_buffer_driver $net]
+    if {$driver eq ""} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads < 1 || $loads >= $limit} continue
+    if {![free_clock_net $net]} continue
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set load $iterm
+        break
+      }
+    }
+    set arrival [get_property [iterm_pin $load] arrival_max_rise]
+    lassign [$driver getLocation] x y
+    lappend taps [list $net $x $y $loads $arrival]
+  }
+  return $taps
+}
+
 proc balance_sram_clock_pins {target step_buffer placed} {
   set sram_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -428,52 +515,63 @@ proc balance_sram_clock_pins {target step_buffer placed} {
     error "balance_sram_clock_pins: no SRAM clock pins"
   }
   set rows [sram_rows]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {([info exists ::clock_max_wire_um] ? $::clock_max_wire_um : 300) * $dbu}]
+  set taps [free_clock_taps 8]
   foreach iterm $sram_pins {
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [iterm_pin $iterm]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set pin_side [row_side $pin_y $rows]
-    set before [get_property [get_pins $pin_name] arrival_max_rise]
+    lassign [sram_capture_target $iterm $target] pin_target captures
+    set pin_target [expr {min($pin_target, $target)}]
+    set before [get_property $pin arrival_max_rise]
     if {![string is double -strict $before] || abs($before) > 1e3} {
       error "balance_sram_clock_pins: $pin_name has no clock arrival"
     }
     set best_net [$iterm getNet]
-    set best_offset [expr {abs($before - $target)}]
+    set best_offset [expr {abs($before - $pin_target)}]
     set chosen $before
+    set how "its own net"
     set net [$iterm getNet]
     for {set depth 0} {$depth < 40} {incr depth} {
       set driver [clock_buffer_driver $net]
       if {$driver eq ""} break
       set arrival [get_property [get_pins "[$driver getName]/A"] arrival_max_rise]
       set net [[$driver findITerm A] getNet]
-      # A net whose driver stands across an SRAM row from the pin would cross the row to reach it, and one whose
-      # driver stands further from the pin than the tree's longest wire (clock_max_wire_um) would give the pin a
-      # wire that the arrival above leaves out: in the repair stage of run demod-r10 the sample SRAM's A_CLK went
-      # onto a gap buffer 1.2 mm away, whose routed wire took 1.18 ns at slow, and its data inputs missed hold by
-      # 0.571 ns at slow.
       set upstream [clock_buffer_driver $net]
       set same_side 1
       set near 1
       if {$upstream ne ""} {
         lassign [$upstream getLocation] ux uy
         set same_side [expr {[row_side $uy $rows] == $pin_side}]
-        if {[info exists ::clock_max_wire_um]} {
-          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-          set near [expr {abs($ux - $pin_x) + abs($uy - $pin_y) <= $::clock_max_wire_um * $dbu}]
-        }
+        set near [expr {abs($ux - $pin_x) + abs($uy - $pin_y) <= $reach}]
       }
-      if {$same_side && $near && abs($arrival - $target) < $best_offset} {
-        set best_offset [expr {abs($arrival - $target)}]
+      if {$same_side && $near && abs($arrival - $pin_target) < $best_offset} {
+        set best_offset [expr {abs($arrival - $pin_target)}]
         set best_net $net
         set chosen $arrival
+        set how "its own branch"
       }
-      if {$arrival < $target} break
+      if {$arrival < $pin_target} break
+    }
+    foreach tap $taps {
+      lassign $tap net x y loads arrival
+      if {$net eq [$iterm getNet]} continue
+      if {[row_side $y $rows] != $pin_side || abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+      if {[llength [$net getITerms]] - 1 >= 8} continue
+      if {abs($arrival - $pin_target) < $best_offset} {
+        set best_offset [expr {abs($arrival - $pin_target)}]
+        set best_net $net
+        set chosen $arrival
+        set how [format "tree net %s, %.0f um away" [$net getName] [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]]
+      }
     }
     set removed 0
     if {$best_net ne [$iterm getNet]} {
       set old [$iterm getNet]
       $iterm disconnect
       $iterm connect $best_net
-      # Remove the buffers that now drive nothing, from the old net up
       while {[llength [$old getITerms]] == 1} {
         set driver [clock_buffer_driver $old]
         if {$driver eq ""} break
@@ -488,15 +586,15 @@ proc balance_sram_clock_pins {target step_buffer placed} {
       }
     }
     set added 0
-    while {$placed && [get_property [get_pins $pin_name] arrival_max_rise] < $target - 0.06 && $added < 20} {
-      insert_buffer -buffer_cell $step_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $pin_name] \
+    while {$placed && [get_property [iterm_pin $iterm] arrival_max_rise] < $pin_target - 0.06 && $added < 20} {
+      insert_buffer -buffer_cell $step_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [iterm_pin $iterm] \
         -buffer_name sram_clock_balance
       [$iterm getNet] setSigType CLOCK
       incr added
       estimate_parasitics -placement
     }
-    progress [format "%s from %.3f ns to the %.3f ns of its new driver's input, against %.3f; %d buffers removed, %d added" \
-      $pin_name $before $chosen $target $removed $added]
+    progress [format "%s from %.3f ns to %.3f (%s), against %.3f (%d capture registers); %d buffers removed, %d added" \
+      $pin_name $before [get_property [iterm_pin $iterm] arrival_max_rise] $how $pin_target $captures $removed $added]
   }
 }
 
