@@ -269,6 +269,56 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 855
      - 0
      - 3,796,374
+   * - demod-r15
+     - demod
+     - 44de29c
+     - ECO with detoured nets routed again on demod-r11's final database (flow's timing on sign-off's extraction); its sign-off run lost with the machine
+     - +0.003
+     - 0
+     - +0.213
+     - 855
+     - 0
+     -
+   * - engine-f6
+     - engine
+     - 44de29c
+     - sign-off, PASS (engine-f4's first layout again, from synthesis)
+     - +1.883
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 220,471
+   * - demod-r16
+     - demod
+     - 44de29c
+     - clock tree, from synthesis (stopped in detailed routing)
+     - -0.694
+     - -1.991
+     - +0.055
+     - 229
+     -
+     -
+   * - engine-f7
+     - engine
+     - 4fa2ac6
+     - sign-off, PASS (engine-f3's layout again, from synthesis)
+     - +2.009
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 220,466
+   * - demod-r17
+     - demod
+     - 4fa2ac6
+     - clock tree, from synthesis, SRAM clocks on their capture registers (detailed routing not finished)
+     - 0.000
+     - 0
+     - +0.068
+     - 599
+     -
+     -
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -304,6 +354,12 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
   repair stage's new ECO at setup -0.063 ns and hold -0.027 ns at fast with fanout closed (demod-r13), and with
   the ECO's margins at setup -0.057 ns with hold met everywhere (demod-r14), still OPEN on slack, clocks and
   electrical.
+- `demod-r15 <demod-r15.rst>`_ (demod-r15 to demod-r17, engine-f6 and engine-f7): pins found by exact name, the
+  flow's extraction made sign-off's, and detoured nets routed again in the ECO (demod-r15: setup +0.003 ns in the
+  flow's timing, its sign-off run lost with the machine); both levels from synthesis on a new machine, the tree's
+  SRAM clocks 0.6 ns behind the registers that capture their read data (demod-r16, -0.694 ns at the tree), and the
+  SRAM clocks moved onto tree nets near those registers' arrival (demod-r17, 0.000 ns at the tree; its detailed
+  route not finished).
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.

@@ -282,6 +282,10 @@ fast in shift), setup misses at 2 endpoints, and routing, DRC, LVS, antennas, IR
 
 The buffer beside ``lane_data[4]``'s driver left ``ret_data[100]``'s D at 4.163 ns: the slew there comes from the
 wire's resistance, which a stronger driver does not shorten; such a net needs buffers along its route.
+Correction (run demod-r15's record): that buffer was never inserted. The ECO looked its loads up with get_pins on
+names with escaped bus brackets, which matched nothing, so ``lane_data[4]`` kept its driver, ``net21345`` got 3 of
+its 8 loads, and the paragraph above judges a strong driver on no evidence. The net's slew came from its detour
+round the bank row (0.70 pF of wire for a 370 um span).
 
 Own checks on demod-r14's final files (make's own-check commands with FINAL=1 from the same checkout; the target
 check ran again after the sign-off run had written its report, which its first run, started before the end of
