@@ -312,13 +312,13 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
    * - demod-r17
      - demod
      - 4fa2ac6
-     - clock tree, from synthesis, SRAM clocks on their capture registers (detailed routing not finished)
-     - 0.000
-     - 0
-     - +0.068
+     - detailed route, from synthesis, SRAM clocks on their capture registers (0.000 ns after the tree); the repair stage not finished
+     - -2.194
+     - -45.653
+     - -1.118
      - 599
-     -
-     -
+     - 0
+     - 3,777,791
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -358,8 +358,8 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
   flow's extraction made sign-off's, and detoured nets routed again in the ECO (demod-r15: setup +0.003 ns in the
   flow's timing, its sign-off run lost with the machine); both levels from synthesis on a new machine, the tree's
   SRAM clocks 0.6 ns behind the registers that capture their read data (demod-r16, -0.694 ns at the tree), and the
-  SRAM clocks moved onto tree nets near those registers' arrival (demod-r17, 0.000 ns at the tree; its detailed
-  route not finished).
+  SRAM clocks moved onto tree nets near those registers' arrival (demod-r17, 0.000 ns at the tree; routed with
+  0 markers, its repair stage not finished).
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.

@@ -108,19 +108,31 @@ folder; every stage of both levels from the floorplan ran again, since ``flow/lo
   -4.971 ns).
 - Detailed route (8 threads): 20,205 markers after iteration 0, none after iteration 10 (about 28 minutes); antenna
   repair round 1 found 426 violations and its route ended with no marker; round 2 found 12, and its route reached
-  84 markers in its third iteration, where one router worker then searched one region alone for over 30 minutes
-  (a backtrace of that thread showed ``drt::FlexGridGraph::search``, the maze search). The stage had run 76
-  minutes when this record was written (demod-r10's took 31), so demod-r17 has no routed database, repair-stage
-  figure or sign-off run yet.
+  84 markers in its third iteration, where one router worker then searched one region alone for about 45 minutes
+  (a backtrace of that thread showed ``drt::FlexGridGraph::search``, the maze search) before the route went on.
+  The stage took 86 minutes (demod-r10's: 31) and ended with 0 markers, setup -2.194 ns at slow (TNS -45.7 ns;
+  ``be_abort`` into the back end's sequencer through ``place15222``, a buf_1 driving 0.68 pF at 4.3 ns of slew)
+  and hold -1.118 ns.
+- Repair stage, hold sessions: 851 cells new, moved or resized with both corners, hold +0.103 ns at slow and
+  +0.051 ns at fast (demod-r10: 157 cells); 31 more with the fast corner alone.
+- Repair stage, final session: the SRAM clock balancing, run again on the extracted routes, moved all 21 SRAM
+  clock pins once more, seven of them for less than 0.04 ns (bank 7's A_CLK from 3.981 to 3.990 ns against 3.987), and hung four of them (banks 3 and 7) on one leaf
+  net of the register tree up to 232 um away, and four more (banks 1 and 5) on another; repair_design found 195
+  slew, 96 capacitance and 30 fanout misses and put 301 buffers on 216 nets; 81 new nets over a bank row (53 gap
+  pairs, 28 L guides) and 145 detoured new nets given L corridors (demod-r11: 61). Its detailed route had reached
+  91 markers at its tenth iteration, about 60 minutes in (25,709 markers after the first), when this record was
+  written; demod-r17 has no final database, GDS or sign-off run yet.
 
 Left open
 ---------
 
 - The top's sign-off on the current flow: demod-r15 lost its build before its sign-off run ended, and demod-r17
-  had not left its detailed route. The top's last sign-off figures stay demod-r14's (commit 698e786).
-- The antenna rounds of the detailed-route stage: a round's route can stall on one region (demod-r17's second
-  round); what the region holds has not been read.
+  had not left the repair stage's final session. The top's last sign-off figures stay demod-r14's (commit 698e786).
+- The repair stage's SRAM clock balancing moves pins on routed clock nets for gains far below a buffer's delay
+  (demod-r17: all 21 pins, four on one net); it should move a pin only for a gain of a step or more, or be left
+  to the tree stage. That, the 145 corridors and the 490 nets that lost their wires are what the final session's
+  slow detailed route has to carry; which of them holds it back has not been read.
+- The antenna rounds of the detailed-route stage: a round's route can stall on one region for most of an hour
+  (demod-r17's second round); what the region holds has not been read.
 - The sample SRAM's A_CLK: no free tree net within 300 um arrives nearer its aim of 4.037 ns than 4.162 ns
-  (demod-r17's tree), against 4.458 ns before.
-- Whether the repair after routing keeps the SRAM clocks where the tree put them on the extracted routes (the same
-  procedure runs there) is not yet seen on a routed database.
+  (demod-r17's tree; 4.290 ns against 3.987 after the repair stage's balancing), against 4.458 ns before.

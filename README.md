@@ -8,7 +8,7 @@ The routed block (run demod-r6): the two north engines at the north edge with th
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3, and again on both levels' rebuilds from synthesis, engine-f6 and engine-f7). Two rebuilds of the engine with the current flow from the same inputs gave two layouts that differ in their antenna diodes only, one byte-identical to engine-f3's and one signed off as run engine-f4, so the engine's detailed route is not repeatable (runs/engine-f4.rst). The top goes through every stage with make, with placement estimates scaled to extraction, the engines' input budgets in its SDC, a clock tree kept off detours round the SRAM rows (tree buffers on their loads' side, one buffer at the far mouth of a gap for each wire that must cross a row, repeaters every 300 um), gap buffers for nets that cross a bank row, a repair stage on its routed database that takes its own new nets through the gaps or along L guides and corridors, a second route of a net that the repair leaves shorted, and an ECO on the final database with margins for sign-off's RC scaling. Its latest whole `signoff` run gives SIGNOFF OPEN (run demod-r14, commit 698e786: the repair stage's ECO, with margins for sign-off's RC scaling, on the final database of run demod-r11, commit c51d8eb, which ran by hand stage by stage from the scan-stitched database of run demod-r8): 27 checks pass, routing, DRC, LVS, antennas, IR drop and recovery among them, and three stay open with small misses: slack (setup -0.057 ns at slow at 2 endpoints of the back end; hold passes at every corner in both modes), clocks (one clock pin at 529 ps of slew at typ, against 150 ps) and electrical (12 slew and 2 capacitance pins at slow on long nets). The register clock now arrives with the rest (3.732 against 3.611 ns at slow; demod-r7: about 1.4 ns late), and the shift port skew passes (0.341 ns). Run demod-r10, the same flow before commit c51d8eb, signed off at -2.435 ns of setup and -0.669 ns of hold: a repair buffer's net detoured through the bank gaps and the sample SRAM's clock balanced onto a driver 1.2 mm away, which c51d8eb mends; demod-r11 then signed off at -0.061 ns and -0.094 ns, and demod-r13, the ECO without margins, at -0.063 ns and -0.027 ns (see runs/demod-r10.rst). The strict antenna reading of the top's GDS passes. Since demod-r14 (runs/demod-r15.rst): commit 44de29c finds pins by their exact names (looked up by pattern, names with bus brackets had matched nothing, so that 33 tree buffers and the ECO's strong buffers of demod-r14 got no loads), extracts with sign-off's cut resistances and RC scaling, and routes detoured nets again in the ECO; that ECO on demod-r11's final database ended at setup +0.003 ns at slow in the flow's timing (demod-r15), whose build was lost with its machine before its sign-off run ended. Both levels were then built from synthesis with make on a new machine: the engine came out as engine-f3's layout and signs off again (engine-f7); the top's tree stage left setup at -0.694 ns, the bank SRAMs clocked 0.6 ns after the registers that capture their read data (demod-r16), which commit 4fa2ac6 mends (0.000 ns after the tree's repair, demod-r17). Demod-r17 had not finished its detailed route at the time of this commit, so the current flow has no sign-off figure at the top yet. Every open item is a row of `signoff/pending` with its figure. Figures come from the runs named in the last column (see [runs/README.rst](runs/README.rst)) and the commits those records give.
+The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3, and again on both levels' rebuilds from synthesis, engine-f6 and engine-f7). Two rebuilds of the engine with the current flow from the same inputs gave two layouts that differ in their antenna diodes only, one byte-identical to engine-f3's and one signed off as run engine-f4, so the engine's detailed route is not repeatable (runs/engine-f4.rst). The top goes through every stage with make, with placement estimates scaled to extraction, the engines' input budgets in its SDC, a clock tree kept off detours round the SRAM rows (tree buffers on their loads' side, one buffer at the far mouth of a gap for each wire that must cross a row, repeaters every 300 um), gap buffers for nets that cross a bank row, a repair stage on its routed database that takes its own new nets through the gaps or along L guides and corridors, a second route of a net that the repair leaves shorted, and an ECO on the final database with margins for sign-off's RC scaling. Its latest whole `signoff` run gives SIGNOFF OPEN (run demod-r14, commit 698e786: the repair stage's ECO, with margins for sign-off's RC scaling, on the final database of run demod-r11, commit c51d8eb, which ran by hand stage by stage from the scan-stitched database of run demod-r8): 27 checks pass, routing, DRC, LVS, antennas, IR drop and recovery among them, and three stay open with small misses: slack (setup -0.057 ns at slow at 2 endpoints of the back end; hold passes at every corner in both modes), clocks (one clock pin at 529 ps of slew at typ, against 150 ps) and electrical (12 slew and 2 capacitance pins at slow on long nets). The register clock now arrives with the rest (3.732 against 3.611 ns at slow; demod-r7: about 1.4 ns late), and the shift port skew passes (0.341 ns). Run demod-r10, the same flow before commit c51d8eb, signed off at -2.435 ns of setup and -0.669 ns of hold: a repair buffer's net detoured through the bank gaps and the sample SRAM's clock balanced onto a driver 1.2 mm away, which c51d8eb mends; demod-r11 then signed off at -0.061 ns and -0.094 ns, and demod-r13, the ECO without margins, at -0.063 ns and -0.027 ns (see runs/demod-r10.rst). The strict antenna reading of the top's GDS passes. Since demod-r14 (runs/demod-r15.rst): commit 44de29c finds pins by their exact names (looked up by pattern, names with bus brackets had matched nothing, so that 33 tree buffers and the ECO's strong buffers of demod-r14 got no loads), extracts with sign-off's cut resistances and RC scaling, and routes detoured nets again in the ECO; that ECO on demod-r11's final database ended at setup +0.003 ns at slow in the flow's timing (demod-r15), whose build was lost with its machine before its sign-off run ended. Both levels were then built from synthesis with make on a new machine: the engine came out as engine-f3's layout and signs off again (engine-f7); the top's tree stage left setup at -0.694 ns, the bank SRAMs clocked 0.6 ns after the registers that capture their read data (demod-r16), which commit 4fa2ac6 mends (0.000 ns after the tree's repair, demod-r17). Demod-r17 routed with 0 markers (86 minutes, one antenna round stalled on one region for about 45 of them) and had not finished the repair stage's final session at the time of this commit, so the current flow has no sign-off figure at the top yet; that session moved all 21 SRAM clock pins again on the extracted routes, seven of them for under 0.04 ns, which is a weakness of its own. Every open item is a row of `signoff/pending` with its figure. Figures come from the runs named in the last column (see [runs/README.rst](runs/README.rst)) and the commits those records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ The design is not signed off. The RTL is frozen (see below). The engine is signe
 | DRC and LVS | clean | clean at both levels | engine-f3, demod-r14 |
 | Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,845 (25,272) | engine-f3, demod-r14 |
 
-Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off (engine-f3's layout, again with the abstract's antenna figures as engine-f5); at the top, routing, DRC, LVS, antennas, recovery, hold at every corner in both modes, fanout, the drop, the scan flush, the strict antenna reading, the shift port skew and the floorplan and pin targets. Open, with their figures in `signoff/pending`: at the top, setup at slow at 2 endpoints, slew and capacitance on long nets, the clock slew at typ on 1 pin, the engines' input budgets at engines 2 and 3 (slow) and 0 to 2 (fast) in flat timing, return setup of bank 2 in the latency table, and the clock at the boundary of engines 0 and 1 with the clk pins' spread. Known weaknesses, listed in runs/demod-r6.rst to runs/demod-r10.rst: the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup from the time when they read the nominal extraction (since commit 44de29c they read sign-off's scaled one); demod-r14's slew and capacitance misses are on nets detoured round the bank rows, and the strong buffers that its ECO meant for them were never inserted (the pin lookup fault above); and the L corridors that keep its detoured nets off the banks are laid by rule rather than by the global router; on demod-r10's final database 63 tree nets have a load over 300 um from its driver; the tree stage's hold repair still puts 1,473 buffers on the tree (demod-r8: 1,091); global route overflow is about 855 and bank crossings are mended after the global route; the engine's detailed route is not repeatable; demod-r10 to demod-r15 ran by hand with make's commands, demod-r16 and demod-r17 ran from synthesis with make but neither reached the end, and make signoff has not run end to end in one invocation; demod-r17's detailed route stalled in its second antenna round on one region for over 30 minutes. The top's sign-off figures, own checks and routed picture are from run demod-r14 (commit 698e786, on demod-r11's final database: commit c51d8eb, the tree stage from commit 2a82511 and the stages up to the repair stage's hold sessions from ed2755e, as run demod-r10), the engine's from runs engine-f3, engine-f4 and engine-f5 (commit 39e0dc0).
+Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off (engine-f3's layout, again with the abstract's antenna figures as engine-f5); at the top, routing, DRC, LVS, antennas, recovery, hold at every corner in both modes, fanout, the drop, the scan flush, the strict antenna reading, the shift port skew and the floorplan and pin targets. Open, with their figures in `signoff/pending`: at the top, setup at slow at 2 endpoints, slew and capacitance on long nets, the clock slew at typ on 1 pin, the engines' input budgets at engines 2 and 3 (slow) and 0 to 2 (fast) in flat timing, return setup of bank 2 in the latency table, and the clock at the boundary of engines 0 and 1 with the clk pins' spread. Known weaknesses, listed in runs/demod-r6.rst to runs/demod-r10.rst: the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup from the time when they read the nominal extraction (since commit 44de29c they read sign-off's scaled one); demod-r14's slew and capacitance misses are on nets detoured round the bank rows, and the strong buffers that its ECO meant for them were never inserted (the pin lookup fault above); and the L corridors that keep its detoured nets off the banks are laid by rule rather than by the global router; on demod-r10's final database 63 tree nets have a load over 300 um from its driver; the tree stage's hold repair still puts 1,473 buffers on the tree (demod-r8: 1,091); global route overflow is about 855 and bank crossings are mended after the global route; the engine's detailed route is not repeatable; demod-r10 to demod-r15 ran by hand with make's commands, demod-r16 and demod-r17 ran from synthesis with make but neither reached the end, and make signoff has not run end to end in one invocation; demod-r17's detailed route stalled in its second antenna round on one region for about 45 minutes, and its repair stage's final route was at 91 markers after an hour. The top's sign-off figures, own checks and routed picture are from run demod-r14 (commit 698e786, on demod-r11's final database: commit c51d8eb, the tree stage from commit 2a82511 and the stages up to the repair stage's hold sessions from ed2755e, as run demod-r10), the engine's from runs engine-f3, engine-f4 and engine-f5 (commit 39e0dc0).
 
 ### RTL freeze
 
