@@ -430,6 +430,9 @@ proc clock_buffer_driver {net} {
 # nothing go. Where the pin still arrives over 0.06 ns early, step buffers in front of it delay it. On the tree
 # database of run demod-r16 this took the bank SRAMs' A_CLK to 3.54 to 3.67 ns and the slow corner's setup before
 # repair from -0.694 to -0.138 ns, and 98 buffers of the macro tree's delay chains went.
+# A pin moves only where that brings it min_gain ns nearer its aim. On a routed database each move reroutes two
+# clock nets and undoes hold repair that the move's old arrival asked for: the repair stage of run demod-r17, which
+# moved for any gain, moved all 21 SRAM clock pins, seven of them for under 0.04 ns and four onto one leaf net.
 proc sram_capture_target {iterm target} {
   set inst [$iterm getInst]
   set port [string index [[$iterm getMTerm] getName] 0]
@@ -501,7 +504,7 @@ proc free_clock_taps {limit} {
   return $taps
 }
 
-proc balance_sram_clock_pins {target step_buffer placed} {
+proc balance_sram_clock_pins {target step_buffer placed {min_gain 0}} {
   set sram_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -568,6 +571,12 @@ proc balance_sram_clock_pins {target step_buffer placed} {
       }
     }
     set removed 0
+    set kept ""
+    if {$best_net ne [$iterm getNet] && abs($before - $pin_target) - $best_offset < $min_gain} {
+      set kept [format "; stays, %s would gain %.3f ns" $how [expr {abs($before - $pin_target) - $best_offset}]]
+      set best_net [$iterm getNet]
+      set how "its own net"
+    }
     if {$best_net ne [$iterm getNet]} {
       set old [$iterm getNet]
       $iterm disconnect
@@ -593,8 +602,9 @@ proc balance_sram_clock_pins {target step_buffer placed} {
       incr added
       estimate_parasitics -placement
     }
-    progress [format "%s from %.3f ns to %.3f (%s), against %.3f (%d capture registers); %d buffers removed, %d added" \
-      $pin_name $before [get_property [iterm_pin $iterm] arrival_max_rise] $how $pin_target $captures $removed $added]
+    progress [format "%s from %.3f ns to %.3f (%s), against %.3f (%d capture registers); %d buffers removed, %d added%s" \
+      $pin_name $before [get_property [iterm_pin $iterm] arrival_max_rise] $how $pin_target $captures $removed $added \
+      $kept]
   }
 }
 

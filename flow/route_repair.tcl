@@ -361,9 +361,10 @@ if {$eco} {
 # The tree balances them on placement estimates. In run demod-r7 the route of the clock root's net, laid round the
 # bank channel (0.51 pF and 2.2 kohm of wire for a span of 764 um), put the macro tree 0.58 ns behind the register
 # tree at slow, and the SRAMs took their clock 1.2 ns after the registers that capture their read data.
+# A pin moves only for a gain of a step buffer's delay or more (0.06 ns), since each move reroutes clock nets.
 if {!$eco && [info exists balance_sram_clocks] && $balance_sram_clocks} {
   lassign [::clock_arrival::measure clk] name pins means
-  balance_sram_clock_pins [sta::time_sta_ui [lindex [dict values $means] 0]] sg13g2_buf_16 0
+  balance_sram_clock_pins [sta::time_sta_ui [lindex [dict values $means] 0]] sg13g2_buf_16 0 0.06
 }
 # Nets that the repair creates have no extracted parasitics, and the resizer counts only their pins. A level can
 # keep weak cells out of repair_design, so that a new buffer can drive the route it gets, and keep setup repair to
