@@ -5,6 +5,10 @@
 # Each such net gets new guides, one L for each of its loads (set_l_guides, flow/load.tcl). The detailed router
 # then routes it alone, and the final files and their extraction are written again. In run demod-r8 the net was a
 # multi-load one (24 Metal4 shorts with VDD at the edge of an obstruction).
+# The L is a corridor three gcells wide on Metal2 to Metal5 that crosses a bank row in the nearest gap, as the
+# repair stage's corridors are. A plain L on Metal2 and Metal3 crosses a row wherever the driver stands: in run
+# demod-r18 it took engine 3's lane_data[7] from the channel straight down over bank 5, and the second route
+# left 18 Metal4 shorts with the SRAM's VSS pins there (23 markers, against the 18 it was given).
 set stage route_fix
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -32,7 +36,7 @@ foreach name $marked {
   if {[llength [$net getBTerms]]} {
     error "$name: a second route takes one driver and its loads, and no port"
   }
-  set_l_guides $net
+  set_l_guides $net 1 1 1
 }
 progress "[llength $marked] nets with new guides: $marked"
 
