@@ -312,13 +312,23 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
    * - demod-r17
      - demod
      - 4fa2ac6
-     - detailed route, from synthesis, SRAM clocks on their capture registers (0.000 ns after the tree); the repair stage not finished
+     - detailed route, from synthesis, SRAM clocks on their capture registers (0.000 ns after the tree); the repair stage, started twice, not finished
      - -2.194
      - -45.653
      - -1.118
      - 599
      - 0
      - 3,777,791
+   * - demod-r18
+     - demod
+     - 52eb069
+     - sign-off run (extracted) of the repair stage's second route, before the ECO, on demod-r17's databases to the hold sessions; routing and LVS fail on 23 shorts
+     - -0.065
+     - -0.065
+     - -0.160
+     - 599
+     - 23
+     - 3,791,221
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -360,6 +370,10 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
   SRAM clocks 0.6 ns behind the registers that capture their read data (demod-r16, -0.694 ns at the tree), and the
   SRAM clocks moved onto tree nets near those registers' arrival (demod-r17, 0.000 ns at the tree; routed with
   0 markers, its repair stage not finished).
+- `demod-r18 <demod-r18.rst>`_: the repair stage's SRAM clock moves kept to a step's gain (9 of 21 pins, its
+  detailed route 11 markers in 58 minutes), the second route's guides taken through the gaps, the ECO's first
+  route let go on with markers; the repair stage's second route signed off before the ECO at setup -0.065 ns at
+  slow with no slew, capacitance or clock slew miss, and 23 shorts in the south control strip and over bank 5.
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.

@@ -8,7 +8,9 @@ The routed block (run demod-r6): the two north engines at the north edge with th
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3, and again on both levels' rebuilds from synthesis, engine-f6 and engine-f7). Two rebuilds of the engine with the current flow from the same inputs gave two layouts that differ in their antenna diodes only, one byte-identical to engine-f3's and one signed off as run engine-f4, so the engine's detailed route is not repeatable (runs/engine-f4.rst). The top goes through every stage with make, with placement estimates scaled to extraction, the engines' input budgets in its SDC, a clock tree kept off detours round the SRAM rows (tree buffers on their loads' side, one buffer at the far mouth of a gap for each wire that must cross a row, repeaters every 300 um), gap buffers for nets that cross a bank row, a repair stage on its routed database that takes its own new nets through the gaps or along L guides and corridors, a second route of a net that the repair leaves shorted, and an ECO on the final database with margins for sign-off's RC scaling. Its latest whole `signoff` run gives SIGNOFF OPEN (run demod-r14, commit 698e786: the repair stage's ECO, with margins for sign-off's RC scaling, on the final database of run demod-r11, commit c51d8eb, which ran by hand stage by stage from the scan-stitched database of run demod-r8): 27 checks pass, routing, DRC, LVS, antennas, IR drop and recovery among them, and three stay open with small misses: slack (setup -0.057 ns at slow at 2 endpoints of the back end; hold passes at every corner in both modes), clocks (one clock pin at 529 ps of slew at typ, against 150 ps) and electrical (12 slew and 2 capacitance pins at slow on long nets). The register clock now arrives with the rest (3.732 against 3.611 ns at slow; demod-r7: about 1.4 ns late), and the shift port skew passes (0.341 ns). Run demod-r10, the same flow before commit c51d8eb, signed off at -2.435 ns of setup and -0.669 ns of hold: a repair buffer's net detoured through the bank gaps and the sample SRAM's clock balanced onto a driver 1.2 mm away, which c51d8eb mends; demod-r11 then signed off at -0.061 ns and -0.094 ns, and demod-r13, the ECO without margins, at -0.063 ns and -0.027 ns (see runs/demod-r10.rst). The strict antenna reading of the top's GDS passes. Since demod-r14 (runs/demod-r15.rst): commit 44de29c finds pins by their exact names (looked up by pattern, names with bus brackets had matched nothing, so that 33 tree buffers and the ECO's strong buffers of demod-r14 got no loads), extracts with sign-off's cut resistances and RC scaling, and routes detoured nets again in the ECO; that ECO on demod-r11's final database ended at setup +0.003 ns at slow in the flow's timing (demod-r15), whose build was lost with its machine before its sign-off run ended. Both levels were then built from synthesis with make on a new machine: the engine came out as engine-f3's layout and signs off again (engine-f7); the top's tree stage left setup at -0.694 ns, the bank SRAMs clocked 0.6 ns after the registers that capture their read data (demod-r16), which commit 4fa2ac6 mends (0.000 ns after the tree's repair, demod-r17). Demod-r17 routed with 0 markers (86 minutes, one antenna round stalled on one region for about 45 of them) and had not finished the repair stage's final session at the time of this commit, so the current flow has no sign-off figure at the top yet; that session moved all 21 SRAM clock pins again on the extracted routes, seven of them for under 0.04 ns, which is a weakness of its own. Every open item is a row of `signoff/pending` with its figure. Figures come from the runs named in the last column (see [runs/README.rst](runs/README.rst)) and the commits those records give.
+The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3, and again on both levels' rebuilds from synthesis, engine-f6 and engine-f7); two rebuilds with the same flow and inputs gave two layouts that differ in their antenna diodes only, both signed off, so the engine's detailed route is not repeatable (runs/engine-f4.rst). The top goes through every stage with make: placement estimates scaled to extraction, the engines' input budgets in its SDC, a clock tree kept off detours round the SRAM rows with the SRAMs clocked with the registers that capture their read data, gap buffers for nets that cross a bank row, a repair stage on its routed database that takes its own new nets through the gaps or along L guides and corridors, a second route of the nets that the repair leaves shorted, and an ECO on the final database with margins for sign-off's RC scaling.
+
+The top's last sign-off of a final database gives SIGNOFF OPEN (run demod-r14, commit 698e786, on demod-r11's final database, commit c51d8eb): 27 checks pass, routing, DRC, LVS, antennas, IR drop and recovery among them, and three stay open with small misses: slack (setup -0.057 ns at slow at 2 endpoints; hold passes at every corner in both modes), clocks (one clock pin at 529 ps of slew at typ against 150 ps) and electrical (12 slew and 2 capacitance pins at slow on long nets). Every open item is a row of `signoff/pending` with that run's figure. The current flow (commits 52eb069 and 0a3d49b) has no sign-off of a final top database yet. Its latest build, run demod-r18 (runs/demod-r18.rst: demod-r17's databases from synthesis to the repair stage's hold sessions, commit 4fa2ac6, then the repair stage's final session of 52eb069), was signed off at the repair stage's second route, before the ECO: setup -0.065 ns at slow at 1 endpoint, no slew or capacitance miss, no clock slew miss, and the misses that the ECO is there to mend (hold in shift on AXI inputs, -0.160 ns at fast; the register clock's two 16-load tree nets over the fanout limit), with 23 routing markers (Metal4 and Metal5 shorts of a few nets in the south control strip and over bank 5) that fail routing and LVS. The ECO on that database did not end: its routes left more markers than they were given (28, then 186 after its antenna rounds) and it was stopped; commit 0a3d49b takes the second route's guides through the gaps, and its test on demod-r18's database had not ended at the time of this commit. The history of earlier runs is in runs/README.rst. Figures come from the runs named in the last column and the commits those records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,7 +28,7 @@ The design is not signed off. The RTL is frozen (see below). The engine is signe
 | DRC and LVS | clean | clean at both levels | engine-f3, demod-r14 |
 | Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,845 (25,272) | engine-f3, demod-r14 |
 
-Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off (engine-f3's layout, again with the abstract's antenna figures as engine-f5); at the top, routing, DRC, LVS, antennas, recovery, hold at every corner in both modes, fanout, the drop, the scan flush, the strict antenna reading, the shift port skew and the floorplan and pin targets. Open, with their figures in `signoff/pending`: at the top, setup at slow at 2 endpoints, slew and capacitance on long nets, the clock slew at typ on 1 pin, the engines' input budgets at engines 2 and 3 (slow) and 0 to 2 (fast) in flat timing, return setup of bank 2 in the latency table, and the clock at the boundary of engines 0 and 1 with the clk pins' spread. Known weaknesses, listed in runs/demod-r6.rst to runs/demod-r10.rst: the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup from the time when they read the nominal extraction (since commit 44de29c they read sign-off's scaled one); demod-r14's slew and capacitance misses are on nets detoured round the bank rows, and the strong buffers that its ECO meant for them were never inserted (the pin lookup fault above); and the L corridors that keep its detoured nets off the banks are laid by rule rather than by the global router; on demod-r10's final database 63 tree nets have a load over 300 um from its driver; the tree stage's hold repair still puts 1,473 buffers on the tree (demod-r8: 1,091); global route overflow is about 855 and bank crossings are mended after the global route; the engine's detailed route is not repeatable; demod-r10 to demod-r15 ran by hand with make's commands, demod-r16 and demod-r17 ran from synthesis with make but neither reached the end, and make signoff has not run end to end in one invocation; demod-r17's detailed route stalled in its second antenna round on one region for about 45 minutes, and its repair stage's final route was at 91 markers after an hour. The top's sign-off figures, own checks and routed picture are from run demod-r14 (commit 698e786, on demod-r11's final database: commit c51d8eb, the tree stage from commit 2a82511 and the stages up to the repair stage's hold sessions from ed2755e, as run demod-r10), the engine's from runs engine-f3, engine-f4 and engine-f5 (commit 39e0dc0).
+Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off (engine-f3's layout, again with the abstract's antenna figures as engine-f5); at the top, routing, DRC, LVS, antennas, recovery, hold at every corner in both modes, fanout, the drop, the scan flush, the strict antenna reading, the shift port skew and the floorplan and pin targets. Open, with their figures in `signoff/pending`: at the top, setup at slow at 2 endpoints, slew and capacitance on long nets, the clock slew at typ on 1 pin, the engines' input budgets at engines 2 and 3 (slow) and 0 to 2 (fast) in flat timing, return setup of bank 2 in the latency table, and the clock at the boundary of engines 0 and 1 with the clk pins' spread. Known weaknesses, listed in runs/demod-r6.rst to runs/demod-r10.rst: the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup from the time when they read the nominal extraction (since commit 44de29c they read sign-off's scaled one); demod-r14's slew and capacitance misses are on nets detoured round the bank rows, and the strong buffers that its ECO meant for them were never inserted (the pin lookup fault above); and the L corridors that keep its detoured nets off the banks are laid by rule rather than by the global router; on demod-r10's final database 63 tree nets have a load over 300 um from its driver; the tree stage's hold repair still puts 1,473 buffers on the tree (demod-r8: 1,091); global route overflow is about 855 and bank crossings are mended after the global route; the engine's detailed route is not repeatable; demod-r10 to demod-r15 ran by hand with make's commands, demod-r16 and demod-r17 ran from synthesis with make but neither reached the end, demod-r18 took demod-r17's databases and ran its later sessions by hand with make's commands, and make signoff has not run end to end in one invocation; the detailed router's last iterations, where it builds one worker over the merged guides of each marker's nets, ran one worker alone for 15 to 45 minutes at a time in demod-r17 and demod-r18 (about an hour of demod-r18's repair stage); the repair stage's new nets crowd the 50 um south control strip between engines 2 and 3 and banks 4 to 7, where demod-r18's last markers lie; the sample SRAM's clock arrives 0.33 ns after its capture registers' mean at slow (4.314 against 3.987 ns, demod-r18), for want of a tree net near it that arrives earlier. The top's signed-off figures of a final database, own checks and routed picture are from run demod-r14 (commit 698e786, on demod-r11's final database: commit c51d8eb, the tree stage from commit 2a82511 and the stages up to the repair stage's hold sessions from ed2755e, as run demod-r10), the engine's from runs engine-f3, engine-f4 and engine-f5 (commit 39e0dc0).
 
 ### RTL freeze
 
