@@ -93,15 +93,18 @@ second route's test below. The ECO has no final database.
 
 Second route with the gap corridors (commit 0a3d49b's ``route_fix``) on the repair stage's final database of
 demod-r18 (before its first second route), 8 threads: the same 9 nets got corridors through the gaps; its
-detailed route went from 748 markers after the first iteration to 165 and 97 after the next two, and its fourth
-iteration had run one worker alone for over 7 minutes when this record was written. Its outcome is not known
-here.
+detailed route went from 748 markers after the first iteration to 165 and 97 after the next two, to 17 after a
+fourth in which one worker ran alone for about 20 minutes, and ended with 0 markers (42 minutes in all; the plain
+L guides of the run above: 23). The antenna check after it found 3 nets over the ratio, which this session does
+not repair. That database was not timed or signed off.
 
 Left open
 ---------
 
 - The top's sign-off of a final database on the current flow: demod-r18's ECO did not end (its routes left more
-  markers than they were given), and the sign-off above is of the database before the ECO. The next build is from
+  markers than they were given, starting from the plain L guides' 23), and the sign-off above is of the database
+  before the ECO. The second route with the gap corridors routed clean but left 3 antenna violations, which the
+  second route does not repair. The next build is from
   synthesis, since ``flow/load.tcl`` changed.
 - The south control strip: the 50 um between engines 2 and 3 and banks 4 to 7 holds the registers that the
   engines and banks share, and the repair stage's buffers add long east-west nets there; its horizontal tracks

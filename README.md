@@ -10,7 +10,7 @@ The routed block (run demod-r6): the two north engines at the north edge with th
 
 The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3, and again on both levels' rebuilds from synthesis, engine-f6 and engine-f7); two rebuilds with the same flow and inputs gave two layouts that differ in their antenna diodes only, both signed off, so the engine's detailed route is not repeatable (runs/engine-f4.rst). The top goes through every stage with make: placement estimates scaled to extraction, the engines' input budgets in its SDC, a clock tree kept off detours round the SRAM rows with the SRAMs clocked with the registers that capture their read data, gap buffers for nets that cross a bank row, a repair stage on its routed database that takes its own new nets through the gaps or along L guides and corridors, a second route of the nets that the repair leaves shorted, and an ECO on the final database with margins for sign-off's RC scaling.
 
-The top's last sign-off of a final database gives SIGNOFF OPEN (run demod-r14, commit 698e786, on demod-r11's final database, commit c51d8eb): 27 checks pass, routing, DRC, LVS, antennas, IR drop and recovery among them, and three stay open with small misses: slack (setup -0.057 ns at slow at 2 endpoints; hold passes at every corner in both modes), clocks (one clock pin at 529 ps of slew at typ against 150 ps) and electrical (12 slew and 2 capacitance pins at slow on long nets). Every open item is a row of `signoff/pending` with that run's figure. The current flow (commits 52eb069 and 0a3d49b) has no sign-off of a final top database yet. Its latest build, run demod-r18 (runs/demod-r18.rst: demod-r17's databases from synthesis to the repair stage's hold sessions, commit 4fa2ac6, then the repair stage's final session of 52eb069), was signed off at the repair stage's second route, before the ECO: setup -0.065 ns at slow at 1 endpoint, no slew or capacitance miss, no clock slew miss, and the misses that the ECO is there to mend (hold in shift on AXI inputs, -0.160 ns at fast; the register clock's two 16-load tree nets over the fanout limit), with 23 routing markers (Metal4 and Metal5 shorts of a few nets in the south control strip and over bank 5) that fail routing and LVS. The ECO on that database did not end: its routes left more markers than they were given (28, then 186 after its antenna rounds) and it was stopped; commit 0a3d49b takes the second route's guides through the gaps, and its test on demod-r18's database had not ended at the time of this commit. The history of earlier runs is in runs/README.rst. Figures come from the runs named in the last column and the commits those records give.
+The top's last sign-off of a final database gives SIGNOFF OPEN (run demod-r14, commit 698e786, on demod-r11's final database, commit c51d8eb): 27 checks pass, routing, DRC, LVS, antennas, IR drop and recovery among them, and three stay open with small misses: slack (setup -0.057 ns at slow at 2 endpoints; hold passes at every corner in both modes), clocks (one clock pin at 529 ps of slew at typ against 150 ps) and electrical (12 slew and 2 capacitance pins at slow on long nets). Every open item is a row of `signoff/pending` with that run's figure. The current flow (commits 52eb069 and 0a3d49b) has no sign-off of a final top database yet. Its latest build, run demod-r18 (runs/demod-r18.rst: demod-r17's databases from synthesis to the repair stage's hold sessions, commit 4fa2ac6, then the repair stage's final session of 52eb069), was signed off at the repair stage's second route, before the ECO: setup -0.065 ns at slow at 1 endpoint, no slew or capacitance miss, no clock slew miss, and the misses that the ECO is there to mend (hold in shift on AXI inputs, -0.160 ns at fast; the register clock's two 16-load tree nets over the fanout limit), with 23 routing markers (Metal4 and Metal5 shorts of a few nets in the south control strip and over bank 5) that fail routing and LVS. The ECO on that database did not end: its routes left more markers than they were given (28, then 186 after its antenna rounds) and it was stopped; commit 0a3d49b takes the second route's guides through the gaps, which on demod-r18's database routed the same 9 nets with 0 markers (against 23) and left 3 antenna violations that the second route does not repair; that database was not timed or signed off. The history of earlier runs is in runs/README.rst. Figures come from the runs named in the last column and the commits those records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
