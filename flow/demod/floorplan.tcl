@@ -49,6 +49,14 @@ set flat_area [expr {$cell_area + [llength $engines] * $engine_cells + $sram_are
 progress [format "flat area %.0f um2: top cells %.0f, engine cells 4 x %.0f, SRAMs %.0f" \
   $flat_area $cell_area $engine_cells $sram_area]
 
+# The south strip
+# The south engines' buses run along the strip between them and the south bank row to the bank gaps, beside the
+# registers that the engines and banks share. In run demod-r18 the repair's buffers there took its last
+# horizontal tracks: all 18 markers of the final session were Metal5 shorts in and above that strip, then 50 um
+# between the engines' top and the banks. The strip takes 20 um more, which the bank stack had left below the
+# keep-out (21.06 um in demod-r18), so the outline stays.
+set south_strip [expr {$strip + 20.0}]
+
 # Margins and the west column
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
@@ -70,7 +78,7 @@ set bank_gap_sum [tcl::mathop::+ {*}$bank_gaps]
 #   by banks:   W >= 2 mx + west column + 4 bank width + the bank gaps + halo
 #   by engines: 0.75 W >= mx + west column + bank width + first gap + bank width / 2 + engine width + engine gap / 2 + halo
 #               (each engine row is centred on the second bank of its row and ends west of the keep-out)
-#   by stack:   0.375 W >= my + engine height + strip + 4 halo + 2 bank height + channel
+#   by stack:   0.375 W >= my + engine height + south strip + 4 halo + 2 bank height + channel
 #               (the bank array reaches under the keep-out, so all of it ends below the keep-out's lower edge)
 # and is rounded up to 8 um, so that the height W / 1.6 falls on 5 um.
 proc usable_core {width} {
@@ -85,7 +93,7 @@ while {[usable_core $width_by_area] < $flat_area / $utilization} {
 }
 set width_by_banks [expr {2 * $margin_x + $west_column + 4 * $bank_width + $bank_gap_sum + $halo}]
 set width_by_engines [expr {($margin_x + $west_column + $bank_width + [lindex $bank_gaps 0] + $bank_width / 2 + $engine_width + $engine_gap / 2 + $halo) / 0.75}]
-set stack_height [expr {$margin_y + $engine_height + $strip + 4 * $halo + 2 * $bank_height + $channel}]
+set stack_height [expr {$margin_y + $engine_height + $south_strip + 4 * $halo + 2 * $bank_height + $channel}]
 set width_by_stack [expr {$stack_height / 0.375}]
 set die_width [expr {ceil(max($width_by_area, $width_by_banks, $width_by_engines, $width_by_stack) / 8.0) * 8.0}]
 set die_height [expr {$die_width / 1.6}]
@@ -103,7 +111,7 @@ make_cell_tracks
 # From the south edge: south engines, their strip, halo, south bank row, halo, channel, halo and north bank row.
 # The north engines stand at the north edge, so the control strip lies between them and the north bank row. The
 # north engines' buses jog through that strip to their bank gaps, beside the control and register logic.
-set south_banks_y [expr {$margin_y + $engine_height + $strip + $halo}]
+set south_banks_y [expr {$margin_y + $engine_height + $south_strip + $halo}]
 set north_banks_y [expr {$south_banks_y + $bank_height + 2 * $halo + $channel}]
 set stack_top [expr {$north_banks_y + $bank_height + $halo}]
 set north_engines_y [expr {floor(($die_height - $margin_y - $engine_height) / $row_height) * $row_height}]
