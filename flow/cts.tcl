@@ -20,6 +20,45 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 report_cts -out_file $build/reports/cts_tree.txt
 
+# Bring back the tree buffers that the builder left outside the core
+# The tree builder moves a buffer whose place falls on a hard block off the block, and can take it to the die's
+# edge: on the top's floorplan of commit beba1dc it put seven leaf buffers of registers at the top of the north
+# strip (y = 1,440 to 1,460 um) on the die's north edge (y = 1,970 um), beyond the north engines, where
+# legalization found no site within its reach (DPL-0036). Each tree buffer that stands outside the core moves to
+# the centre of its loads; one over a hard block inside the core is left to the steps below and to legalization,
+# as before.
+proc recall_stray_tree_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin]
+        && [$box yMax] <= [$core yMax]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    lassign [$inst getLocation] x0 y0
+    set x1 [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set y1 [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    $inst setLocation $x1 $y1
+    lappend moved [format "%s %.0f um" [$inst getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
+  }
+  progress "[llength $moved] tree buffers outside the core moved to their loads' centre[expr {[llength $moved] ? ": [join $moved {, }]" : ""}]"
+}
+recall_stray_tree_buffers
+
 # Time the built tree
 # The port budgets now count from the mean arrival at the registers, which the SDC reads from the tree.
 set ::clock_tree_built 1
