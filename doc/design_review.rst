@@ -66,7 +66,7 @@ The plan was reviewed against the targets before design work began, by reading i
      - Engines repeat every 1.19 mm and gaps every 0.73 mm, so one engine of each row is up to 315 um off its gap. P1 and P5 were placed in two places at once.
      - serious
      - A strip between each engine row and its bank row holds P1, P5 and the last broadcast stage at the same place relative to each engine, and carries the jog.
-     - Flat timing latency table: request and return slack for all 32 engine-bank pairs (doc/handoff/latency_table.rst). On placed netlists (estimates, run demod-r2) every pair met setup. On signoff's final files of the routed top without repair after routing (run demod-r4) all 32 pairs had a negative figure. After the repair stage (run demod-r5) every pair meets setup and hold: request setup at least +2.176 ns and return setup +0.227 ns at slow, request hold +0.021 ns and return hold +0.038 ns at fast. Passes. Run demod-r6: requests still pass in every pair (setup at least +1.036 ns), but return setup at slow misses in 20 pairs by up to 0.243 ns at the SRAM read into S4, and return hold at fast in engine 0's 8 pairs by 0.061 ns. Open again, in signoff/pending. Run demod-r11: requests and every hold pass (request setup at least +2.294 ns, return hold at least +0.056 ns at fast), and return setup at slow misses only in the 4 pairs of bank 2, by 0.053 ns at M3-S4; after the ECO (run demod-r13) by 0.052 ns, and with the ECO's margins (run demod-r14) by 0.025 ns, with requests at least +2.327 ns and return hold at least +0.055 ns at fast. Open, in signoff/pending.
+     - Flat timing latency table: request and return slack for all 32 engine-bank pairs (doc/handoff/latency_table.rst). On placed netlists (estimates, run demod-r2) every pair met setup. On signoff's final files of the routed top without repair after routing (run demod-r4) all 32 pairs had a negative figure. After the repair stage (run demod-r5) every pair meets setup and hold: request setup at least +2.176 ns and return setup +0.227 ns at slow, request hold +0.021 ns and return hold +0.038 ns at fast. Passes. Run demod-r6: requests still pass in every pair (setup at least +1.036 ns), but return setup at slow misses in 20 pairs by up to 0.243 ns at the SRAM read into S4, and return hold at fast in engine 0's 8 pairs by 0.061 ns. Open again, in signoff/pending. Run demod-r11: requests and every hold pass (request setup at least +2.294 ns, return hold at least +0.056 ns at fast), and return setup at slow misses only in the 4 pairs of bank 2, by 0.053 ns at M3-S4; after the ECO (run demod-r13) by 0.052 ns, and with the ECO's margins (run demod-r14) by 0.025 ns, with requests at least +2.327 ns and return hold at least +0.055 ns at fast. Run demod-r19, after the second route and the ECO on demod-r18's database: every pair meets setup and hold at both corners, return setup at least +0.337 ns and request setup at least +2.066 ns at slow, request hold at least +0.051 ns and return hold at least +0.101 ns at fast. Passes.
    * - R10
      - The engine grid has no layer that crosses its rails
      - Metal1 rails and Metal5 straps both run east to west, so about 168 of 186 rails of a 0.7 mm engine would float.
@@ -78,7 +78,7 @@ The plan was reviewed against the targets before design work began, by reading i
      - At the slow corner B_DIN needs 1.04 ns and the addresses 0.85 ns of hold against about 0.4 ns of clock-to-output.
      - minor
      - About 500 inputs take delay cells, and the channel has room for them.
-     - Hold at the SRAM inputs at slow and fast. Placed, before repair, the latency table gives -0.709 ns at slow and -0.289 ns at fast at S2-M3 (run demod-r2). After the tree and repair the whole top holds +0.028 ns at slow. Routed, without repair after routing (run demod-r4), sign-off gave -0.375 ns at slow at the symbol buffer's ``B_DIN``. After the repair stage (run demod-r5) hold passes at slow (+0.112 ns) and typ, every SRAM input included, and at fast one engine output misses by 0.005 ns. Passes at the SRAM inputs. Run demod-r6: no SRAM input misses hold at any corner; the hold misses of that run are on clk to ``reg_clk`` paths behind the delayed register clock gate and, at fast, at one engine input. Passes at the SRAM inputs. Run demod-r10: the sample SRAM's data inputs missed hold by up to 0.669 ns at every corner, because the repair stage had balanced its clock pin onto a tree buffer 1.2 mm away; with the balancing kept within 300 um of the pin, runs demod-r11 and demod-r13 have no SRAM input among their hold misses at any corner, and demod-r14 misses hold nowhere. Passes at the SRAM inputs.
+     - Hold at the SRAM inputs at slow and fast. Placed, before repair, the latency table gives -0.709 ns at slow and -0.289 ns at fast at S2-M3 (run demod-r2). After the tree and repair the whole top holds +0.028 ns at slow. Routed, without repair after routing (run demod-r4), sign-off gave -0.375 ns at slow at the symbol buffer's ``B_DIN``. After the repair stage (run demod-r5) hold passes at slow (+0.112 ns) and typ, every SRAM input included, and at fast one engine output misses by 0.005 ns. Passes at the SRAM inputs. Run demod-r6: no SRAM input misses hold at any corner; the hold misses of that run are on clk to ``reg_clk`` paths behind the delayed register clock gate and, at fast, at one engine input. Passes at the SRAM inputs. Run demod-r10: the sample SRAM's data inputs missed hold by up to 0.669 ns at every corner, because the repair stage had balanced its clock pin onto a tree buffer 1.2 mm away; with the balancing kept within 300 um of the pin, runs demod-r11 and demod-r13 have no SRAM input among their hold misses at any corner, and demod-r14 misses hold nowhere; neither does demod-r19 (worst +0.004 ns at fast, a removal check of the core reset). Passes at the SRAM inputs.
    * - R12
      - Die arithmetic
      - 3.4 x 2.1 mm is 1.62:1.

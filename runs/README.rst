@@ -329,6 +329,46 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 599
      - 23
      - 3,791,221
+   * - engine-f8
+     - engine
+     - 57fb05f
+     - sign-off, PASS (from the floorplan; Liberty views that differ from engine-f7's in the fourth decimal)
+     - +1.883
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 220,471
+   * - engine-f9
+     - engine
+     - c7526d1
+     - detailed route, from the tree stage; DEF identical to engine-f8's
+     - +1.883
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 220,471
+   * - demod-r19
+     - demod
+     - 57fb05f
+     - sign-off, PASS (extracted), the second route and the ECO on demod-r18's final-session database, with engine-f8's views
+     - +0.297
+     - 0
+     - +0.004
+     - 599
+     - 0
+     - 3,792,760
+   * - demod-r20
+     - demod
+     - c7526d1
+     - detailed route, from the floorplan with the south strip 20 um taller, on engine-f9; 0 markers in 63 minutes on 8 threads
+     - -1.274
+     - -19.720
+     - -0.836
+     - 199
+     - 0
+     - 3,797,457
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -374,6 +414,9 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
   detailed route 11 markers in 58 minutes), the second route's guides taken through the gaps, the ECO's first
   route let go on with markers; the repair stage's second route signed off before the ECO at setup -0.065 ns at
   slow with no slew, capacitance or clock slew miss, and 23 shorts in the south control strip and over bank 5.
+- `demod-r19 <demod-r19.rst>`_: the second route through the gaps and the ECO on demod-r18's final-session
+  database, signed off (SIGNOFF PASS): setup +0.297 ns at slow, hold met at every corner in both modes, no
+  electrical or clock miss, routing, DRC and LVS clean; engine-f8, the engine rebuilt, signed off again.
 - `demod-r3 <demod-r3.rst>`_: the routability study at global route that found the overloaded bank gaps and the
   Metal5 shadow of the sample SRAM.
 - `own-checks <own-checks.rst>`_: each own check shown failing on a bad input.

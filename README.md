@@ -4,31 +4,34 @@ The VL-SNR header acquisition and spread-frame demodulator of a DVB-S2X mobile s
 
 <img src="doc/images/demod_routed.png" alt="Routed block: the north engines at the north edge with the control strip under them, eight banks around the crossbar channel with the wires in the three bank gaps, the south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east and the keep-out at the north-east corner" width="640">
 
-The routed block (run demod-r6): the two north engines at the north edge with the control strip under them, the eight accumulator banks facing each other across the crossbar channel, with the wires that cross the bank rows in the three gaps, the two south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east, and the keep-out hatched at the north-east corner. Metal5 is drawn over the other layers. The placed pictures are doc/images/demod_placed.png and doc/images/engine_placed.png, and the routed engine doc/images/engine_routed.png.
+The routed block (run demod-r19): the two north engines at the north edge with the control strip under them, the eight accumulator banks facing each other across the crossbar channel, with the wires that cross the bank rows in the three gaps, the two south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east, and the keep-out hatched at the north-east corner. Metal5 is drawn over the other layers. The placed pictures are doc/images/demod_placed.png and doc/images/engine_placed.png, and the routed engine doc/images/engine_routed.png.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The engine is signed off: `signoff` gives SIGNOFF PASS at its level (run engine-f3, and again on both levels' rebuilds from synthesis, engine-f6 and engine-f7); two rebuilds with the same flow and inputs gave two layouts that differ in their antenna diodes only, both signed off, so the engine's detailed route is not repeatable (runs/engine-f4.rst). The top goes through every stage with make: placement estimates scaled to extraction, the engines' input budgets in its SDC, a clock tree kept off detours round the SRAM rows with the SRAMs clocked with the registers that capture their read data, gap buffers for nets that cross a bank row, a repair stage on its routed database that takes its own new nets through the gaps or along L guides and corridors, a second route of the nets that the repair leaves shorted, and an ECO on the final database with margins for sign-off's RC scaling.
+Both levels are signed off: `signoff` gives SIGNOFF PASS at each level. The RTL is frozen (see below).
 
-The top's last sign-off of a final database gives SIGNOFF OPEN (run demod-r14, commit 698e786, on demod-r11's final database, commit c51d8eb): 27 checks pass, routing, DRC, LVS, antennas, IR drop and recovery among them, and three stay open with small misses: slack (setup -0.057 ns at slow at 2 endpoints; hold passes at every corner in both modes), clocks (one clock pin at 529 ps of slew at typ against 150 ps) and electrical (12 slew and 2 capacitance pins at slow on long nets). Every open item is a row of `signoff/pending` with that run's figure. The current flow (commits 52eb069 and 0a3d49b) has no sign-off of a final top database yet. Its latest build, run demod-r18 (runs/demod-r18.rst: demod-r17's databases from synthesis to the repair stage's hold sessions, commit 4fa2ac6, then the repair stage's final session of 52eb069), was signed off at the repair stage's second route, before the ECO: setup -0.065 ns at slow at 1 endpoint, no slew or capacitance miss, no clock slew miss, and the misses that the ECO is there to mend (hold in shift on AXI inputs, -0.160 ns at fast; the register clock's two 16-load tree nets over the fanout limit), with 23 routing markers (Metal4 and Metal5 shorts of a few nets in the south control strip and over bank 5) that fail routing and LVS. The ECO on that database did not end: its routes left more markers than they were given (28, then 186 after its antenna rounds) and it was stopped; commit 0a3d49b takes the second route's guides through the gaps, which on demod-r18's database routed the same 9 nets with 0 markers (against 23) and left 3 antenna violations that the second route does not repair; that database was not timed or signed off. The history of earlier runs is in runs/README.rst. Figures come from the runs named in the last column and the commits those records give.
+- Engine: run engine-f8 (commit 57fb05f, the engine rebuilt from its floorplan), SIGNOFF PASS with 27 checks, as engine-f3, engine-f6 and engine-f7 before it; rebuilds with the same flow and inputs give one of two layouts, which differ in their antenna diodes (runs/engine-f4.rst), so the engine's detailed route is not repeatable. Engine-f9 (commit c7526d1, from the tree stage) gave a DEF identical to engine-f8's and SIGNOFF PASS again.
+- Top: run demod-r19 (runs/demod-r19.rst), SIGNOFF PASS with 30 checks: demod-r18's final-session database (demod-r17's stages from synthesis at commit 4fa2ac6, the repair stage's final session at commit 52eb069) taken through the second route with gap corridors and the ECO's four sessions with the code of commit 57fb05f, by hand with make's commands, and signed off with engine-f8's views, whose abstract is engine-f7's byte for byte. Setup +0.297 ns at slow, hold met at every corner in both modes (worst +0.004 ns at fast), no slew, capacitance, fanout or clock miss, routing, DRC, LVS and antennas clean, IR drop 0.211%. `signoff/pending` holds no sign-off row; its two rows are the project's own checks: the engines' port budgets in flat timing, and the top's scan flush, whose chain report of that build was lost.
+
+The top's database is not one make invocation's, and the current flow differs from the one that built it: commit beba1dc gives the south strip between the south engines and banks 4 to 7 20 um more (70 um between the engines and the banks), inside the same outline, and commit c7526d1 brings back tree buffers that the tree builder leaves outside the core. A build from the floorplan with both (run demod-r20, in progress in the build folder when these figures were written) reached global route with an overflow of 199 (demod-r17: 599) and routed in detail to 0 markers, antennas included, in 63 minutes on 8 threads (demod-r17: 83 minutes); its repair stage, ECO and sign-off have not run to the end. The history of earlier runs is in runs/README.rst. Figures come from the runs named in the last column and the commits those records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +2.009 ns, signed off; top -0.057 ns at slow (2 endpoints, TNS -0.08 ns), +1.669 ns at typ, +2.284 ns at fast; recovery +1.592 ns at slow | engine-f3, demod-r14 |
-| Hold at slow and fast, 50 ps | met | engine +0.039 ns; top +0.118 ns at slow, +0.071 ns at typ, +0.027 ns at fast; in shift +0.118, +0.075 and +0.006 ns | engine-f3, demod-r14 |
-| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; its registers arrive at 3.732 ns at slow against 3.611 ns for the rest, and its port skew is 0.030 ns; its tree passes the fanout limit of 8 after the ECO splits the tree builder's two 16-load nets | demod-r14 |
-| Scan shift clock | 40 ns | the engine's two chains and the top's eight (1,044 or 1,045 flops each, with 12 lockup latches) flush in shift at 40 ns on the final netlists; shift setup +17.580 ns, port skew 0.341 ns against 1.2 | demod-r14 |
-| Port budgets | samples 3.5, soft bits 4.8, irq 4.3, AXI 7.8 ns | `sdc`, `constrained` and `exceptions` pass at both levels; the top's SDC bounds every engine input to 3.5 ns; in flat timing engine 3's `cfg_` (3.838 ns) and engine 2's `cfg_` (3.579 ns) still miss at slow, and inputs of engines 0 to 2 arrive up to 0.175 ns early at fast | engine-f3, demod-r14 |
+| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +1.883 ns, top +0.297 ns at slow, +1.601 ns at typ, +2.246 ns at fast; signed off at both levels | engine-f8, demod-r19 |
+| Hold at slow and fast, 50 ps | met | engine +0.039 ns; top +0.152 ns at slow, +0.052 ns at typ, +0.004 ns at fast, the same in shift | engine-f8, demod-r19 |
+| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; its registers arrive at 3.940 ns at slow against 3.963 ns for `clk`'s; its tree passes the fanout limit of 8 after the ECO split the tree builder's two 16-load nets | demod-r19 |
+| Scan shift clock | 40 ns | the engine's two chains and the top's eight (1,044 or 1,045 flops each, with lockup latches) trace from scan_in to scan_out and flush bit for bit in shift at 40 ns on the final netlists; the top's chains were not compared with their chain report, which was lost; shift setup +17.731 ns, port skew 0.314 ns against 1.2 | demod-r19 |
+| Port budgets | samples 3.5, soft bits 4.8, irq 4.3, AXI 7.8 ns | `sdc`, `constrained` and `exceptions` pass at both levels; the top's SDC bounds every engine input to 3.5 ns; in flat timing engine 3's `cfg_` (3.628 ns) and `eng_` (3.547 ns) still miss at slow, and at fast inputs of engines 1 and 2 arrive up to 0.126 ns early and outputs of engines 2 and 3 need up to 0.065 ns of hold beyond their budget | engine-f8, demod-r19 |
 | Starting utilization | 52% | engine 52.0%; top 51.8% flat, keep-out excluded | demod-r5 |
 | Outline | 1.6:1, fixed at RTL freeze | 3152 x 1970 um (6.21 mm2), keep-out 788 x 788 um at the north-east corner | demod-r5 |
-| Channels between partitions | at most 40 um | 39.84 um between the engines of each row | demod-r5 |
-| Bank read latency | six cycles from every bank | checked at the ports for all 32 engine-bank pairs by the bench run `test=latency`; flat timing on the final files: requests meet setup and hold in every pair, and every hold passes; return setup misses in the 4 pairs of bank 2 by 0.025 ns at the SRAM read into S4 ([latency table](doc/handoff/latency_table.rst)) | bench, demod-r14 |
+| Channels between partitions | at most 40 um | 39.84 um between the engines of each row | demod-r19 |
+| Bank read latency | six cycles from every bank | checked at the ports for all 32 engine-bank pairs by the bench run `test=latency`; flat timing on the final files: every pair meets setup and hold at both corners, worst return setup +0.337 ns at slow ([latency table](doc/handoff/latency_table.rst)) | bench, demod-r19 |
 | Throughput | one segment in 1,024 cycles | `FIGURE segment_cycles 1024` | bench `test=workload` |
-| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.194%, added 0.232% | engine-f3, demod-r14 |
-| DRC and LVS | clean | clean at both levels | engine-f3, demod-r14 |
-| Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,845 (25,272) | engine-f3, demod-r14 |
+| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.211%, added 0.249% | engine-f8, demod-r19 |
+| DRC and LVS | clean | clean at both levels | engine-f8, demod-r19 |
+| Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,845 (25,272) | engine-f8, demod-r19 |
 
-Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; the engine's sign-off (engine-f3's layout, again with the abstract's antenna figures as engine-f5); at the top, routing, DRC, LVS, antennas, recovery, hold at every corner in both modes, fanout, the drop, the scan flush, the strict antenna reading, the shift port skew and the floorplan and pin targets. Open, with their figures in `signoff/pending`: at the top, setup at slow at 2 endpoints, slew and capacitance on long nets, the clock slew at typ on 1 pin, the engines' input budgets at engines 2 and 3 (slow) and 0 to 2 (fast) in flat timing, return setup of bank 2 in the latency table, and the clock at the boundary of engines 0 and 1 with the clk pins' spread. Known weaknesses, listed in runs/demod-r6.rst to runs/demod-r10.rst: the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup from the time when they read the nominal extraction (since commit 44de29c they read sign-off's scaled one); demod-r14's slew and capacitance misses are on nets detoured round the bank rows, and the strong buffers that its ECO meant for them were never inserted (the pin lookup fault above); and the L corridors that keep its detoured nets off the banks are laid by rule rather than by the global router; on demod-r10's final database 63 tree nets have a load over 300 um from its driver; the tree stage's hold repair still puts 1,473 buffers on the tree (demod-r8: 1,091); global route overflow is about 855 and bank crossings are mended after the global route; the engine's detailed route is not repeatable; demod-r10 to demod-r15 ran by hand with make's commands, demod-r16 and demod-r17 ran from synthesis with make but neither reached the end, demod-r18 took demod-r17's databases and ran its later sessions by hand with make's commands, and make signoff has not run end to end in one invocation; the detailed router's last iterations, where it builds one worker over the merged guides of each marker's nets, ran one worker alone for 15 to 45 minutes at a time in demod-r17 and demod-r18 (about an hour of demod-r18's repair stage); the repair stage's new nets crowd the 50 um south control strip between engines 2 and 3 and banks 4 to 7, where demod-r18's last markers lie; the sample SRAM's clock arrives 0.33 ns after its capture registers' mean at slow (4.314 against 3.987 ns, demod-r18), for want of a tree net near it that arrives earlier. The top's signed-off figures of a final database, own checks and routed picture are from run demod-r14 (commit 698e786, on demod-r11's final database: commit c51d8eb, the tree stage from commit 2a82511 and the stages up to the repair stage's hold sessions from ed2755e, as run demod-r10), the engine's from runs engine-f3, engine-f4 and engine-f5 (commit 39e0dc0).
+Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; sign-off at both levels (engine-f8, demod-r19); the top's latency table, floorplan and pin targets, engine boundary skew and clk pin spread, and the strict antenna reading on demod-r19's files. Open, with their figures in `signoff/pending`: the engines' input budgets at engine 3 (slow) and engines 1 to 3 (fast) in flat timing, and the comparison of the top's traced scan chains with their chain report. Known weaknesses: demod-r19's database came from four invocations by hand with make's commands on two flows' code, and make signoff has not run end to end in one invocation; the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup; the L corridors that keep detoured nets off the banks are laid by rule rather than by the global router; the tree stage's hold repair put 1,473 buffers on the tree in demod-r10; the engine's detailed route is not repeatable; the detailed router's last iterations, where it builds one worker over the merged guides of each marker's nets, ran one worker alone for 15 to 45 minutes at a time in demod-r17 and demod-r18 and twice in demod-r19's first ECO route (12 and 13 minutes of its antenna round's 33); the sample SRAM's clock arrives 0.33 ns after its capture registers' mean at slow (demod-r18), for want of a tree net near it that arrives earlier; the ECO's shift-mode hold session read +0.015 ns at fast on its input in demod-r19, where sign-off had read -0.160 ns on demod-r18's database before the second route and the ECO's first route (which routed 14 nets again); the gap was not traced (one candidate: with two corners loaded the SDC picks the port budgets' reference register for both corners at once, sign-off for one), and its margin of 0.08 ns closed those paths.
 
 ### RTL freeze
 
