@@ -153,15 +153,53 @@ build/demod/routed.odb: build/demod/global_route.odb build/demod/stamps/detail_r
 	mv build/demod/final.odb build/demod/routed.odb
 	rm -f build/demod/final.def build/demod/final.v build/demod/final.spef
 
-build/demod/final.odb build/demod/final.def &: build/demod/routed.odb build/demod/stamps/route_repair
+# The repair stage session by session, so that a build stopped inside it takes up again after the last session
+# that ended; in run demod-r17 a stop in the final session's route cost the stage's first sessions again. The
+# sessions from the final one on read and write final.*, so each session's files are kept in build/demod/repair/
+# under its name as it ends, and the next session starts from that copy.
+repair_files := final.odb final.def final.v final.spef final_slow.spef final_fast.spef reports/route_repair_drc.rpt
+define keep_repair
+	@mkdir -p build/demod/repair/$(1)/reports
+	@for file in $(repair_files); do cp build/demod/$$file build/demod/repair/$(1)/$$file; done
+endef
+define restore_repair
+	@for file in $(repair_files); do cp build/demod/repair/$(1)/$$file build/demod/$$file; done
+endef
+
+build/demod/routed_slow.spef: build/demod/routed.odb build/demod/stamps/route_repair
 	$(call openroad,route_repair,demod,PART=extract,_extract)
+
+build/demod/route_repair_hold_corners.odb: build/demod/routed_slow.spef
 	$(call openroad,route_repair,demod,PART=hold,_hold)
+
+build/demod/route_repair_hold.odb: build/demod/route_repair_hold_corners.odb
 	$(call openroad,route_repair,demod,PART=hold_fast,_hold_fast)
+
+build/demod/repair/final/final.odb: build/demod/route_repair_hold.odb
 	$(call openroad,route_repair,demod,PART=final,_final,$(route_threads_demod))
+	$(call keep_repair,final)
+
+build/demod/repair/fix/final.odb: build/demod/repair/final/final.odb
+	$(call restore_repair,final)
 	$(call openroad,route_fix,demod,,,$(route_threads_demod))
+	$(call keep_repair,fix)
+
+build/demod/repair/eco_route/final.odb: build/demod/repair/fix/final.odb
+	$(call restore_repair,fix)
 	$(call openroad,route_repair,demod,PART=eco_route,_eco_route,$(route_threads_demod))
+	$(call keep_repair,eco_route)
+
+build/demod/route_eco_hold.odb: build/demod/repair/eco_route/final.odb
+	$(call restore_repair,eco_route)
 	$(call openroad,route_repair,demod,PART=eco_hold,_eco_hold)
+
+build/demod/repair/eco_final/final.odb: build/demod/route_eco_hold.odb
+	$(call restore_repair,eco_route)
 	$(call openroad,route_repair,demod,PART=eco_final,_eco_final,$(route_threads_demod))
+	$(call keep_repair,eco_final)
+
+build/demod/final.odb build/demod/final.def &: build/demod/repair/eco_final/final.odb
+	$(call restore_repair,eco_final)
 	$(call openroad,route_fix,demod,,_eco,$(route_threads_demod))
 
 # GDS from the final DEF, the kit's cells and SRAMs and, at the top, the engine's own GDS
