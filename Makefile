@@ -35,7 +35,8 @@ cts_inputs = flow/cts.tcl $(openroad_settings) constraints/$*_func.sdc
 scan_repair_inputs = flow/scan_repair.tcl $(openroad_settings) constraints/$*_shift.sdc
 global_route_inputs = flow/global_route.tcl $(openroad_settings) constraints/$*_func.sdc
 detail_route_inputs = flow/detail_route.tcl $(openroad_settings) constraints/$*_func.sdc
-route_repair_inputs = flow/route_repair.tcl flow/route_fix.tcl $(openroad_settings) constraints/$*_func.sdc
+route_repair_inputs = flow/route_repair.tcl $(openroad_settings) constraints/$*_func.sdc
+route_fix_inputs = flow/route_fix.tcl $(openroad_settings)
 views_inputs = flow/views.tcl $(openroad_settings) constraints/$*_func.sdc
 
 # The top is floorplanned around the engine's views and cell area
@@ -86,6 +87,8 @@ build/%/stamps/detail_route: FORCE
 	@STAMP_VARS="THREADS=$(route_threads_$*)" flow/stamp.sh $@ $(detail_route_inputs)
 build/%/stamps/route_repair: FORCE
 	@STAMP_VARS="THREADS=$(route_threads_$*)" flow/stamp.sh $@ $(route_repair_inputs)
+build/%/stamps/route_fix: FORCE
+	@STAMP_VARS="THREADS=$(route_threads_$*)" flow/stamp.sh $@ $(route_fix_inputs)
 build/%/stamps/gds: FORCE
 	@STAMP_VARS="" flow/stamp.sh $@ flow/gds.py
 build/%/stamps/views: FORCE
@@ -179,7 +182,7 @@ build/demod/repair/final/final.odb: build/demod/route_repair_hold.odb
 	$(call openroad,route_repair,demod,PART=final,_final,$(route_threads_demod))
 	$(call keep_repair,final)
 
-build/demod/repair/fix/final.odb: build/demod/repair/final/final.odb
+build/demod/repair/fix/final.odb: build/demod/repair/final/final.odb build/demod/stamps/route_fix
 	$(call restore_repair,final)
 	$(call openroad,route_fix,demod,,,$(route_threads_demod))
 	$(call keep_repair,fix)
@@ -198,7 +201,7 @@ build/demod/repair/eco_final/final.odb: build/demod/route_eco_hold.odb
 	$(call openroad,route_repair,demod,PART=eco_final,_eco_final,$(route_threads_demod))
 	$(call keep_repair,eco_final)
 
-build/demod/final.odb build/demod/final.def &: build/demod/repair/eco_final/final.odb
+build/demod/final.odb build/demod/final.def &: build/demod/repair/eco_final/final.odb build/demod/stamps/route_fix
 	$(call restore_repair,eco_final)
 	$(call openroad,route_fix,demod,,_eco,$(route_threads_demod))
 

@@ -12,6 +12,26 @@
 set stage route_fix
 set ::clock_tree_built 1
 source flow/load.tcl
+
+# Every SRAM a row
+# The corridors cross the rows that several SRAMs share (sram_rows, flow/load.tcl), and a symbol buffer stands
+# alone in its span, so an L could run over one: in run demod-r20 the repair stage's net16766 ran from above the
+# upper symbol buffer to a buffer in the symbol channel below it, and both the repair stage's route and the plain
+# corridor took it over the SRAM on Metal5 (28, then 12 shorts with the SRAM's supply pins). Here each SRAM's own
+# span counts as a row too, whose gaps are the spans between the blocks that reach into it.
+rename sram_rows shared_sram_rows
+proc sram_rows {} {
+  set rows [shared_sram_rows]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set span [list [$box yMin] [$box yMax]]
+    if {$span ni $rows} {
+      lappend rows $span
+    }
+  }
+  return [lsort -integer -index 0 $rows]
+}
 read_db $build/final.odb
 apply_block_antenna_models
 set block [ord::get_db_block]
