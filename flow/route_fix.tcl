@@ -17,8 +17,9 @@ source flow/load.tcl
 # The corridors cross the rows that several SRAMs share (sram_rows, flow/load.tcl), and a symbol buffer stands
 # alone in its span, so an L could run over one: in run demod-r20 the repair stage's net16766 ran from above the
 # upper symbol buffer to a buffer in the symbol channel below it, and both the repair stage's route and the plain
-# corridor took it over the SRAM on Metal5 (28, then 12 shorts with the SRAM's supply pins). Here each SRAM's own
-# span counts as a row too, whose gaps are the spans between the blocks that reach into it.
+# corridor took it over the SRAM (28 Metal5 shorts, then 12 on Metal4 and Metal5 with the SRAM's supply pins and
+# obstruction). Here each SRAM's own span counts as a row too, whose gaps are the spans between the blocks that
+# reach into it.
 rename sram_rows shared_sram_rows
 proc sram_rows {} {
   set rows [shared_sram_rows]

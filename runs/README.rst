@@ -362,13 +362,13 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
    * - demod-r20
      - demod
      - c7526d1
-     - detailed route, from the floorplan with the south strip 20 um taller, on engine-f9; 0 markers in 63 minutes on 8 threads
-     - -1.274
-     - -19.720
-     - -0.836
+     - repair stage's final session (extracted), from the floorplan with the south strip 20 um taller, on engine-f9; detailed route 0 markers in 63 minutes on 8 threads; 28 shorts of one net over a symbol buffer; ECO not finished
+     - -0.229
+     - -1.260
+     - -0.072
      - 199
-     - 0
-     - 3,797,457
+     - 28
+     - 3,805,634
 
 The top's area includes the SRAMs and the four engines' outlines. The records below explain the runs that decided something.
 
@@ -414,6 +414,10 @@ The top's area includes the SRAMs and the four engines' outlines. The records be
   detailed route 11 markers in 58 minutes), the second route's guides taken through the gaps, the ECO's first
   route let go on with markers; the repair stage's second route signed off before the ECO at setup -0.065 ns at
   slow with no slew, capacitance or clock slew miss, and 23 shorts in the south control strip and over bank 5.
+- `demod-r20 <demod-r20.rst>`_: the south strip 20 um taller (global route overflow 199, detailed route 0
+  markers in 63 minutes), tree buffers outside the core brought back, the repair stage split into make targets,
+  and the second route taken round the symbol buffers (0 markers where the repair stage left 28); ECO and sign-off
+  not finished.
 - `demod-r19 <demod-r19.rst>`_: the second route through the gaps and the ECO on demod-r18's final-session
   database, signed off (SIGNOFF PASS): setup +0.297 ns at slow, hold met at every corner in both modes, no
   electrical or clock miss, routing, DRC and LVS clean; engine-f8, the engine rebuilt, signed off again.

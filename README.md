@@ -13,7 +13,7 @@ Both levels are signed off: `signoff` gives SIGNOFF PASS at each level. The RTL 
 - Engine: run engine-f8 (commit 57fb05f, the engine rebuilt from its floorplan), SIGNOFF PASS with 27 checks, as engine-f3, engine-f6 and engine-f7 before it; rebuilds with the same flow and inputs give one of two layouts, which differ in their antenna diodes (runs/engine-f4.rst), so the engine's detailed route is not repeatable. Engine-f9 (commit c7526d1, from the tree stage) gave a DEF identical to engine-f8's and SIGNOFF PASS again.
 - Top: run demod-r19 (runs/demod-r19.rst), SIGNOFF PASS with 30 checks: demod-r18's final-session database (demod-r17's stages from synthesis at commit 4fa2ac6, the repair stage's final session at commit 52eb069) taken through the second route with gap corridors and the ECO's four sessions with the code of commit 57fb05f, by hand with make's commands, and signed off with engine-f8's views, whose abstract is engine-f7's byte for byte. Setup +0.297 ns at slow, hold met at every corner in both modes (worst +0.004 ns at fast), no slew, capacitance, fanout or clock miss, routing, DRC, LVS and antennas clean, IR drop 0.211%. `signoff/pending` holds no sign-off row; its two rows are the project's own checks: the engines' port budgets in flat timing, and the top's scan flush, whose chain report of that build was lost.
 
-The top's database is not one make invocation's, and the current flow differs from the one that built it: commit beba1dc gives the south strip between the south engines and banks 4 to 7 20 um more (70 um between the engines and the banks), inside the same outline, and commit c7526d1 brings back tree buffers that the tree builder leaves outside the core. A build from the floorplan with both (run demod-r20, in progress in the build folder when these figures were written) reached global route with an overflow of 199 (demod-r17: 599) and routed in detail to 0 markers, antennas included, in 63 minutes on 8 threads (demod-r17: 83 minutes); its repair stage, ECO and sign-off have not run to the end. The history of earlier runs is in runs/README.rst. Figures come from the runs named in the last column and the commits those records give.
+The top's database is not one make invocation's, and the current flow differs from the one that built it: commit beba1dc gives the south strip between the south engines and banks 4 to 7 20 um more (70 um between the engines and the banks), inside the same outline; commit c7526d1 brings back tree buffers that the tree builder leaves outside the core; commit 40da125 makes each session of the repair stage a make target, so that a stopped build takes up again after the last session that ended; and commit 140dfd3 takes the second route round the symbol buffers. A build from the floorplan with the first two (run demod-r20, runs/demod-r20.rst) reached global route with an overflow of 199 (demod-r17: 599), routed in detail to 0 markers, antennas included, in 63 minutes on 8 threads (demod-r17: 83 minutes), and left after the repair stage's final session setup -0.229 ns at slow and 28 shorts of one net over the upper symbol buffer, which the second route of 140dfd3 cleared on that database (0 markers) where the earlier one left 12. The repair stage's stamp changed with 140dfd3, so the next build runs it again from its extraction; its ECO and sign-off have not run. The history of earlier runs is in runs/README.rst. Figures come from the runs named in the last column and the commits those records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,7 +31,7 @@ The top's database is not one make invocation's, and the current flow differs fr
 | DRC and LVS | clean | clean at both levels | engine-f8, demod-r19 |
 | Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,845 (25,272) | engine-f8, demod-r19 |
 
-Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; sign-off at both levels (engine-f8, demod-r19); the top's latency table, floorplan and pin targets, engine boundary skew and clk pin spread, and the strict antenna reading on demod-r19's files. Open, with their figures in `signoff/pending`: the engines' input budgets at engine 3 (slow) and engines 1 to 3 (fast) in flat timing, and the comparison of the top's traced scan chains with their chain report. Known weaknesses: demod-r19's database came from four invocations by hand with make's commands on two flows' code, and make signoff has not run end to end in one invocation; the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup; the L corridors that keep detoured nets off the banks are laid by rule rather than by the global router; the tree stage's hold repair put 1,473 buffers on the tree in demod-r10; the engine's detailed route is not repeatable; the detailed router's last iterations, where it builds one worker over the merged guides of each marker's nets, ran one worker alone for 15 to 45 minutes at a time in demod-r17 and demod-r18 and twice in demod-r19's first ECO route (12 and 13 minutes of its antenna round's 33); the sample SRAM's clock arrives 0.33 ns after its capture registers' mean at slow (demod-r18), for want of a tree net near it that arrives earlier; the ECO's shift-mode hold session read +0.015 ns at fast on its input in demod-r19, where sign-off had read -0.160 ns on demod-r18's database before the second route and the ECO's first route (which routed 14 nets again); the gap was not traced (one candidate: with two corners loaded the SDC picks the port budgets' reference register for both corners at once, sign-off for one), and its margin of 0.08 ns closed those paths.
+Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; sign-off at both levels (engine-f8, demod-r19); the top's latency table, floorplan and pin targets, engine boundary skew and clk pin spread, and the strict antenna reading on demod-r19's files. Open, with their figures in `signoff/pending`: the engines' input budgets at engine 3 (slow) and engines 1 to 3 (fast) in flat timing, and the comparison of the top's traced scan chains with their chain report. Open without a row, since sign-off passes on demod-r19: the top built by the current flow and signed off (demod-r20 was not taken to sign-off). Known weaknesses: demod-r19's database came from four invocations by hand with make's commands on two flows' code, and make signoff has not run end to end in one invocation; the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup; the L corridors that keep detoured nets off the banks are laid by rule rather than by the global router; the tree stage's hold repair put 1,473 buffers on the tree in demod-r10; the engine's detailed route is not repeatable; the detailed router's last iterations, where it builds one worker over the merged guides of each marker's nets, ran one worker alone for 15 to 45 minutes at a time in demod-r17 and demod-r18 and twice in demod-r19's first ECO route (12 and 13 minutes of its antenna round's 33); the sample SRAM's clock arrives 0.33 ns after its capture registers' mean at slow (demod-r18), for want of a tree net near it that arrives earlier; the ECO's shift-mode hold session read +0.015 ns at fast on its input in demod-r19, where sign-off had read -0.160 ns on demod-r18's database before the second route and the ECO's first route (which routed 14 nets again); the gap was not traced (one candidate: with two corners loaded the SDC picks the port budgets' reference register for both corners at once, sign-off for one), and its margin of 0.08 ns closed those paths.
 
 ### RTL freeze
 
