@@ -31,7 +31,7 @@ The top's database is not one make invocation's, and the current flow differs fr
 | DRC and LVS | clean | clean at both levels | engine-f8, demod-r19 |
 | Cells | about 15,000 an engine, 16,000 top | engine 15,849 (14,970 without buffers and ties); top 27,845 (25,272) | engine-f8, demod-r19 |
 
-Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; sign-off at both levels (engine-f8, demod-r19); the top's latency table, floorplan and pin targets, engine boundary skew and clk pin spread, and the strict antenna reading on demod-r19's files. Open, with their figures in `signoff/pending`: the engines' input budgets at engine 3 (slow) and engines 1 to 3 (fast) in flat timing, and the comparison of the top's traced scan chains with their chain report. Open without a row, since sign-off passes on demod-r19: the top built by the current flow and signed off (demod-r20 was not taken to sign-off). Known weaknesses: demod-r19's database came from four invocations by hand with make's commands on two flows' code, and make signoff has not run end to end in one invocation; the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup; the L corridors that keep detoured nets off the banks are laid by rule rather than by the global router; the tree stage's hold repair put 1,473 buffers on the tree in demod-r10; the engine's detailed route is not repeatable; the detailed router's last iterations, where it builds one worker over the merged guides of each marker's nets, ran one worker alone for 15 to 45 minutes at a time in demod-r17 and demod-r18 and twice in demod-r19's first ECO route (12 and 13 minutes of its antenna round's 33); the sample SRAM's clock arrives 0.33 ns after its capture registers' mean at slow (demod-r18), for want of a tree net near it that arrives earlier; the ECO's shift-mode hold session read +0.015 ns at fast on its input in demod-r19, where sign-off had read -0.160 ns on demod-r18's database before the second route and the ECO's first route (which routed 14 nets again); the gap was not traced (one candidate: with two corners loaded the SDC picks the port budgets' reference register for both corners at once, sign-off for one), and its margin of 0.08 ns closed those paths.
+Closed: the specification, interface and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top); the flow through every stage at both levels with make; sign-off at both levels (engine-f8, demod-r19); the top's latency table, floorplan and pin targets, engine boundary skew and clk pin spread, and the strict antenna reading on demod-r19's files. Open, with their figures in `signoff/pending`: the engines' input budgets at engine 3 (slow) and engines 1 to 3 (fast) in flat timing, and the comparison of the top's traced scan chains with their chain report. Open without a row, since sign-off passes on demod-r19: the top built by the current flow and signed off (demod-r20 was not taken to sign-off). Known weaknesses: demod-r19's database came from four invocations by hand with make's commands on two flows' code, and make signoff has not run end to end in one invocation; the repair after routing and its ECO time the nets they create without wires, and keep fixed margins of 0.08 ns for hold and 0.1 ns for setup; the L corridors that keep detoured nets off the banks are laid by rule rather than by the global router; the tree stage's hold repair put 1,473 buffers on the tree in demod-r10; the engine's detailed route is not repeatable; the detailed router's last iterations, where it builds one worker over the merged guides of each marker's nets, ran one worker alone for 15 to 45 minutes at a time in demod-r17 and demod-r18 and twice in demod-r19's first ECO route (12 and 13 minutes of its antenna round's 33); the sample SRAM's clock arrives 0.33 ns after its capture registers' mean at slow (demod-r18), for want of a tree net near it that arrives earlier; the ECO's shift-mode hold session read +0.015 ns at fast on its input in demod-r19, where sign-off had read -0.160 ns on demod-r18's database before the second route and the ECO's first route (which routed 14 nets again); the gap was not traced: with two corners loaded the SDC picks another reference register for the port budgets than with one (on demod-r19's final database acc_cell[10] against acc_cell[0]), but those two arrive within 3 ps of each other at fast there, so that choice does not explain it; the session's margin of 0.08 ns closed those paths.
 
 ### RTL freeze
 
