@@ -52,10 +52,19 @@ copies were taken by hand at the same points, with the same files).
 - The ECO's first route (on commit c7526d1's second route, with its 12 markers): 4 detoured nets (3 tree nets and
   1 on a setup path) given corridors; 17 markers left; setup -0.232 ns, hold -0.078 ns at slow.
 
+At commit 140dfd3
+-----------------
+
+``make THREADS=4 engine-final demod-final`` again in the same folder: the repair stage's stamp had changed, so
+make ran it from its extraction on the same routed database. The hold sessions and the final session repeated
+their figures (288 cells new, moved or resized, 389 nets without wires, 28 markers, setup -0.229 ns, TNS
+-1.260 ns and hold -0.072 ns at slow, area 3,805,634 um2), and the second route of 140dfd3 routed ``net16766``
+with 0 markers (392 s on 8 threads). Its files are kept in ``build/demod/repair/fix/``; the ECO's first route was
+running when this record was written and was stopped with it.
+
 Left open
 ---------
 
-- The rest of the ECO and the sign-off. Commit 140dfd3 changes the repair stage's stamp, so the next build of the
-  top runs the repair stage again from its extraction, then the second route of 140dfd3 and the ECO.
+- The ECO and the sign-off. With the kept files, the next build of the top starts from the ECO's first route.
 - The func-mode hold at slow after the final session (-0.072 ns on a scan path), which only the ECO's shift-mode
   session repairs.

@@ -13,7 +13,7 @@ Both levels are signed off: `signoff` gives SIGNOFF PASS at each level. The RTL 
 - Engine: run engine-f8 (commit 57fb05f, the engine rebuilt from its floorplan), SIGNOFF PASS with 27 checks, as engine-f3, engine-f6 and engine-f7 before it; rebuilds with the same flow and inputs give one of two layouts, which differ in their antenna diodes (runs/engine-f4.rst), so the engine's detailed route is not repeatable. Engine-f9 (commit c7526d1, from the tree stage) gave a DEF identical to engine-f8's and SIGNOFF PASS again.
 - Top: run demod-r19 (runs/demod-r19.rst), SIGNOFF PASS with 30 checks: demod-r18's final-session database (demod-r17's stages from synthesis at commit 4fa2ac6, the repair stage's final session at commit 52eb069) taken through the second route with gap corridors and the ECO's four sessions with the code of commit 57fb05f, by hand with make's commands, and signed off with engine-f8's views, whose abstract is engine-f7's byte for byte. Setup +0.297 ns at slow, hold met at every corner in both modes (worst +0.004 ns at fast), no slew, capacitance, fanout or clock miss, routing, DRC, LVS and antennas clean, IR drop 0.211%. `signoff/pending` holds no sign-off row; its two rows are the project's own checks: the engines' port budgets in flat timing, and the top's scan flush, whose chain report of that build was lost.
 
-The top's database is not one make invocation's, and the current flow differs from the one that built it: commit beba1dc gives the south strip between the south engines and banks 4 to 7 20 um more (70 um between the engines and the banks), inside the same outline; commit c7526d1 brings back tree buffers that the tree builder leaves outside the core; commit 40da125 makes each session of the repair stage a make target, so that a stopped build takes up again after the last session that ended; and commit 140dfd3 takes the second route round the symbol buffers. A build from the floorplan with the first two (run demod-r20, runs/demod-r20.rst) reached global route with an overflow of 199 (demod-r17: 599), routed in detail to 0 markers, antennas included, in 63 minutes on 8 threads (demod-r17: 83 minutes), and left after the repair stage's final session setup -0.229 ns at slow and 28 shorts of one net over the upper symbol buffer, which the second route of 140dfd3 cleared on that database (0 markers) where the earlier one left 12. The repair stage's stamp changed with 140dfd3, so the next build runs it again from its extraction; its ECO and sign-off have not run. The history of earlier runs is in runs/README.rst. Figures come from the runs named in the last column and the commits those records give.
+The top's database is not one make invocation's, and the current flow differs from the one that built it: commit beba1dc gives the south strip between the south engines and banks 4 to 7 20 um more (70 um between the engines and the banks), inside the same outline; commit c7526d1 brings back tree buffers that the tree builder leaves outside the core; commit 40da125 makes each session of the repair stage a make target, so that a stopped build takes up again after the last session that ended; and commit 140dfd3 takes the second route round the symbol buffers. A build from the floorplan with the first two (run demod-r20, runs/demod-r20.rst) reached global route with an overflow of 199 (demod-r17: 599), routed in detail to 0 markers, antennas included, in 63 minutes on 8 threads (demod-r17: 83 minutes), and left after the repair stage's final session setup -0.229 ns at slow and 28 shorts of one net over the upper symbol buffer, which the second route of 140dfd3 cleared (0 markers) where the earlier one left 12. Make at 140dfd3 ran the repair stage again from its extraction, repeated the final session's figures and routed that net clean with the new second route; the ECO and sign-off have not run, and the next build starts from the ECO's first route. The history of earlier runs is in runs/README.rst. Figures come from the runs named in the last column and the commits those records give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
