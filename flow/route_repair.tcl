@@ -95,7 +95,23 @@ if {$part eq "eco_route"} {
   set text [sta::redirect_string_end]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # The report names a pin INSTANCE/PORT, or a port alone. An instance's brackets are part of its name and are
+    # escaped for the pattern, but a macro's bus bit matches only unescaped: the ECO of run demod-r24 stopped here
+    # on u_sample_buffer.u_sram.u_macro/A_BIST_DIN[16].
+    set cut [string last / $name]
+    if {$cut < 0} {
+      set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+    } else {
+      set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]
+      set port [string range $name [expr {$cut + 1}] end]
+      set pin [get_pins -quiet $instance/[string map {[ \\[ ] \\]} $port]]
+      if {![llength $pin]} {
+        set pin [get_pins -quiet $instance/$port]
+      }
+    }
     if {[llength $pin] != 1} {
       error "eco_route: no pin $name"
     }
