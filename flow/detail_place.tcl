@@ -5,6 +5,61 @@ source flow/load.tcl
 load_checkpoint global_place
 set_dont_use $dont_use
 
+# Put each tie cell beside the pins that it ties
+# The global placer sees a tie cell as a free cell of one net and spreads it with the density. In run demod-r24
+# the sample SRAM's 204 ties stood up to 870 um from their pins, east and south of the logic that fills the corner
+# beside the SRAM, and after routing two SRAM inputs were over the slew limit (A_BIST_DIN[16], 0.74 ns against
+# 0.60); in run demod-r22 one of those routes was over the strict antenna ratio (A_BIST_BM[16], 205.2). A tie more
+# than tie_max_distance um from the centre of its load pins moves onto it, and legalization below puts it on the
+# nearest free site.
+set tie_max_distance 20.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Each tie cell with loads and the centre of its load pins: {inst x y distance}, in database units and um
+proc tie_targets {block dbu} {
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+    if {![llength $loads]} continue
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      set box [$load getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+    }
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) \
+      / $dbu}]
+    lappend targets [list $inst $x $y $distance]
+  }
+  return $targets
+}
+
+set targets [tie_targets $block $dbu]
+set moved 0
+set worst_before 0.0
+foreach target $targets {
+  lassign $target inst x y distance
+  if {$distance <= $tie_max_distance} continue
+  set worst_before [expr {max($worst_before, $distance)}]
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+  incr moved
+}
+progress [format "%d of %d tie cells moved onto their loads, from up to %.0f um away" $moved [llength $targets] \
+  $worst_before]
+
 # Repair slew, capacitance and fanout on placement parasitics
 estimate_parasitics -placement
 repair_design -match_cell_footprint {*}$repair_design_margins
@@ -14,6 +69,17 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+set farthest 0.0
+set over 0
+foreach target [tie_targets $block $dbu] {
+  set distance [lindex $target 3]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $tie_max_distance} {
+    incr over
+  }
+}
+progress [format "tie cells after legalization: the farthest %.1f um from its loads, %d over %.0f um" $farthest $over \
+  $tie_max_distance]
 
 # Report timing at the slow corner, with the SDC's derates and uncertainty, and the utilization
 estimate_parasitics -placement
