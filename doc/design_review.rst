@@ -169,3 +169,15 @@ The plan was reviewed against the targets before design work began, by reading i
      - minor
      - The specification counts cells by unit and by stage (``scripts/cell_table.py``) and corrects the planned size to about 28,000 at the top after synthesis and 15,800 an engine.
      - The cell count tables of the specification, generated from demod-r22's reports and stage databases; the RTL stays frozen, since no report shows logic that serves no function beyond one tie cell.
+   * - R27
+     - Tie cells far from the SRAM pins that they tie
+     - After global placement of run demod-r24 the sample SRAM's 204 tie cells stood up to 870 um from their pins, where the logic beside the SRAM had pushed them; after routing two of those SRAM inputs were over the slew limit in the flow's reading (``A_BIST_DIN[16]``, 0.74 ns against 0.60), and on demod-r22 one was over the strict antenna ratio (``A_BIST_BM[16]``, 205.2).
+     - moderate
+     - The detailed-placement stage moves every tie cell more than 20 um from its loads onto them before legalization, and reports the farthest tie after it.
+     - Probe on demod-r24's global placement: 702 of 6,103 ties moved, the farthest 111.9 um from its loads after legalization, timing unchanged. No full run of that change yet.
+   * - R28
+     - The ECO stopped on a macro's bus-bit pin
+     - The ECO's first session of run demod-r24 looked up the pins of the electrical report with their brackets escaped and did not find ``u_sample_buffer.u_sram.u_macro/A_BIST_DIN[16]``, so make stopped after 7,546 s.
+     - minor
+     - The instance part of the name stays escaped and the port part is tried as written; a name that still matches nothing stops the session.
+     - Probe on demod-r24's repair-stage database: a bus bit, a macro pin, a flop pin and an output port found, an unknown name refused; the second invocation of demod-r24 ran the ECO to its end.

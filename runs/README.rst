@@ -407,8 +407,32 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 0
      - 0
      - 3,788,971
+   * - engine-f11
+     - engine
+     - 6b4aaf5
+     - sign-off, SIGNOFF PASS (27 checks; 28 under ``--release``), strict antenna reading passes; make signoff from an empty build folder
+     - +2.227
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 220,493
+   * - demod-r24
+     - demod
+     - 6b4aaf5, 242fd88
+     - sign-off, SIGNOFF PASS (30 checks); make signoff from an empty build folder in two invocations (the first stopped in the ECO, fixed in 242fd88); own checks pass but the strict antenna reading and the clk-pin insertion spread at slow
+     - +0.118
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 3,799,839
 
 The records below explain the runs that decided something.
+
+- `demod-r24 <demod-r24.rst>`_: runs engine-f11 and demod-r24, make signoff from an empty build folder, with the wall
+  time of every stage, both levels signed off, the ECO's stop on a macro's bus-bit pin, the far tie cells, and what
+  each post-route step did.
 
 - `demod-r23 <demod-r23.rst>`_: the closure's fixes at their stages: the frozen outline, the AXI pins on the north
   edge (global-route overflow from 169 to none), the engines clocked with their partners at the tree, gated SRAM

@@ -171,8 +171,82 @@ engine-f9, layout A of run engine-f10):
 
 The mutants check lists its 7 survivors as notes and passes. The top's release reading needs the clean run.
 
+Post-route chain
+----------------
+
+The post-route sessions were then run on this build folder at commit 6b4aaf5 by a shell script that follows the
+Makefile's rules session by session (keeping and restoring each session's files as the rules do), on 4 threads in
+place of the Makefile's 12, beside the clean run demod-r24 on the same machine. Routes at 4 threads need not equal
+those at 12, so these figures stand for this chain alone. Each session's timing in the flow's own reading at slow
+(functional mode, setup and hold; the ECO's hold session in shift mode at fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Wall time (s)
+     - What it changed
+     - Setup (ns) after
+     - Hold (ns) after
+   * - repair, final
+     - 3,378
+     - 192 cells; one diode in a second antenna round; 0 markers
+     - -0.079
+     - +0.148
+   * - second route
+     - 2
+     - nothing: no net with markers
+     - -0.079
+     - +0.148
+   * - ECO route
+     - 1,090
+     - corridors for detoured nets on paths within the setup margin, routed again; 0 markers
+     - -0.044
+     - +0.148
+   * - ECO hold (shift, fast)
+     - 55
+     - 168 cells, from +0.008 to +0.100 ns
+     - (shift +18.558)
+     - +0.100 (shift, fast)
+   * - ECO final
+     - 1,594
+     - one clock net over the fanout of 8 split, one net over the slew limit buffered (``u_crossbar.lane_data[141]``); 10 cells
+     - +0.024
+     - +0.226
+   * - budget, hold (fast)
+     - 47
+     - 140 engine ports short of their hold budget by up to 0.149 ns: 158 delay cells
+     - +2.307 (fast)
+     - +0.073 (fast)
+   * - budget, setup and route
+     - 1,876
+     - no engine input over its budget; two nets within 0.1 ns buffered; 0 markers
+     - +0.104
+     - +0.226
+   * - second route of the ECO
+     - 2
+     - nothing: no net with markers
+     - +0.104
+     - +0.226
+
+``signoff run signoff/demod.toml --only parasitics,corners,slack,electrical,clocks,constrained,exceptions,sdc -j 4``
+on this final database (a partial run, no sign-off): all eight pass, setup +0.104 ns and hold +0.073 ns, 21,638
+endpoints timed:
+
+::
+
+  PASS  electrical   19 of 19 items passed, 152 s
+  PASS  slack        39 of 39 items passed, 152 s
+  PASS  clocks       13 of 13 items passed, 233 s
+  figures: period_ns=8.68 setup_slack_ns=0.10393 hold_slack_ns=0.073469 timed_endpoints=21638 ...
+  SIGNOFF PARTIAL demod (not signed off): 8 passed; not run: lock, design, bench, ...
+
+What this chain shows for the post-route steps: the repair stage's final session and the ECO's three sessions each
+repaired misses that the one before left (setup -1.519, -0.079, -0.044, +0.024 ns), and the budget stage's hold
+session found 140 engine ports short at fast after all of them; the two second routes had nothing to do.
+
 Not run
 -------
 
-Sign-off, the own checks and the strict reading of this run's GDS did not run; the clean ``make signoff`` of the
-current flow is the next run.
+The full sign-off, the own checks and the strict reading of this run's GDS: its engine views come from an engine
+build that has not been signed off, and the clean run demod-r24 supersedes it.

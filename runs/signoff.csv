@@ -1,30 +1,30 @@
 name,figure,value
 demod,bench_cycles,111788
 demod,bench_segment_cycles,1024
-demod,cell_area_um2,643871
+demod,cell_area_um2,633534
 demod,core_area_um2,6.09613e+06
 demod,die_area_um2,6.20944e+06
-demod,excepted_endpoints,3262
+demod,excepted_endpoints,3260
 demod,exceptions,9
-demod,hold_slack_ns,0.053542
+demod,hold_slack_ns,0.088182
 demod,max_delays_ns,52.18
 demod,period_ns,8.68
-demod,power_mw,78.1385
-demod,setup_slack_ns,0.093093
+demod,power_mw,76.9548
+demod,setup_slack_ns,0.11809
 demod,synth_cells,27845
-demod,timed_endpoints,21637
-demod,wire_length_um,3.94489e+06
+demod,timed_endpoints,21638
+demod,wire_length_um,3.77383e+06
 engine,bench_cycles,111788
 engine,bench_segment_cycles,1024
-engine,cell_area_um2,220471
+engine,cell_area_um2,220493
 engine,core_area_um2,385193
 engine,die_area_um2,402329
 engine,excepted_endpoints,0
 engine,exceptions,4
-engine,hold_slack_ns,0.038615
+engine,hold_slack_ns,0.036128
 engine,period_ns,8.68
 engine,power_mw,4.9643
-engine,setup_slack_ns,1.88265
+engine,setup_slack_ns,2.22669
 engine,synth_cells,15849
 engine,timed_endpoints,4760
-engine,wire_length_um,524773
+engine,wire_length_um,524641

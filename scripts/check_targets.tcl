@@ -157,7 +157,8 @@ if {!$wired} {
 
 # Check the pin order along each edge
 # The groups of each edge segment follow the floorplan table from south to north on the west edge and from west to
-# east on the south edge.
+# east on the north and south edges. AXI and irq stand on the north edge's west part since run demod-r23 (the
+# specification's edge table); this check still read them along the west edge until run demod-r24.
 set pins {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -167,7 +168,7 @@ foreach bterm [$block getBTerms] {
   dict set pins [$bterm getName] [list $x $y]
 }
 set segments {
-  "west, north half" y {s_axi_* irq}
+  "north, west part" x {s_axi_* irq}
   "west, middle" y {clk reg_phase rst_n reg_rst_n}
   "west, south half" y {sample_valid sample_i* sample_q* scan_en test_mode scan_in* scan_out*}
   "south, east part" x {soft_valid soft_ready soft_data* soft_last}

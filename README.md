@@ -4,38 +4,40 @@ The VL-SNR header acquisition and spread-frame demodulator of a DVB-S2X mobile s
 
 <img src="doc/images/demod_routed.png" alt="Routed block: the north engines at the north edge with the control strip under them, eight banks around the crossbar channel with the wires in the three bank gaps, the south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east and the keep-out at the north-east corner" width="640">
 
-The routed block (run demod-r22): the two north engines at the north edge with the control strip under them, the eight accumulator banks facing each other across the crossbar channel, with the wires that cross the bank rows in the three gaps, the two south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east, and the keep-out hatched at the north-east corner. Metal5 is drawn over the other layers. The placed pictures are doc/images/demod_placed.png and doc/images/engine_placed.png, and the routed engine doc/images/engine_routed.png.
+The routed block (run demod-r24): the two north engines at the north edge with the control strip under them, the eight accumulator banks facing each other across the crossbar channel, with the wires that cross the bank rows in the three gaps, the two south engines, the sample SRAM in the north-west corner, the symbol buffers in the south-east, and the keep-out hatched at the north-east corner. Metal5 is drawn over the other layers. The placed pictures are doc/images/demod_placed.png and doc/images/engine_placed.png, the routed engine doc/images/engine_routed.png (run engine-f11), and the global-route congestion of the top doc/images/demod_congestion_r22.png.
 
 ## Status
 
-The last signed-off build is the flow of commit ef88b77: engine-f9 and demod-r22 give SIGNOFF PASS at both levels, with every own target met but the strict antenna reading of the top's GDS. The flow has changed since, to remove the causes of what that build left open or patched after the fact, and the current flow has not been signed off: its first top build, run demod-r23, reached the repair stage (below), and the clean `make signoff` from an empty build folder, in one invocation, has not run yet. Every figure below names its run.
+Both levels of the current flow are signed off by `make signoff` from an empty build folder: runs engine-f11 and demod-r24 (runs/demod-r24.rst), SIGNOFF PASS at both levels, made at commit 6b4aaf5 with the fix of commit 242fd88. That was not one invocation: the first stopped after 7,546 s in the ECO's first session on a fault of that session, fixed in 242fd88, and a second invocation in the same folder went on from the repair stage. Counting each stage once, the build took about 2 h 42 min to the top's GDS and sign-off 62 minutes more. Two own targets are missed (below), so the closure is not complete, and release 1.0 is not made. Commit 8389098, which came after the run, moves tie cells onto their loads at detailed placement; no full run has that change yet. Every figure below names its run.
 
-- Engine: run engine-f8 (commit 57fb05f), SIGNOFF PASS with 27 checks; engine-f9 (commit c7526d1) gave the same DEF, and so did a rebuild at commit afeeaed; at that build `signoff run --release` gives SIGNOFF PASS with 28 checks (runs/demod-r23.rst). Run engine-f10 traced the two layouts that rebuilds had given to `optimize_mirroring` in the scan-repair stage, which settled a tie by memory layout; the stage no longer runs it, two full chains then gave the same DEF (a third layout, setup +2.219 ns at slow), and that layout has not been signed off.
-- Top, signed off: run demod-r22 (runs/demod-r22.rst, commit ef88b77), SIGNOFF PASS with 30 checks, made by make over four invocations in one build folder. Setup +0.093 ns at slow, +1.566 ns at typ and +2.264 ns at fast, hold met at every corner in both modes (worst +0.054 ns at fast in shift), DRC, LVS, antennas, equivalence and RTL checks clean, IR drop 0.257%. Own checks on its files: all pass but the strict antenna reading (6 SRAM input gates over 200, in `signoff/pending`).
-- Top, current flow: run demod-r23 (runs/demod-r23.rst), not signed off. The AXI pins moved to the north edge, which took the global route from an overflow of 169 to none and the placed setup from -3.445 to -0.071 ns. The tree stage clocks each engine with the top's registers that talk to it (engine 1 from +0.457 to +0.055 ns at slow), a gated SRAM keeps its clock on its gate's branch (checked at every stage that moves SRAM clock pins), and every routed antenna round gives the gates that the strict reading would flag a diode (13 in its first detailed route, which ended with 0 markers). Its repair stage found an SRAM clock pin that the tree had left without a clock; the bug is fixed, and on the rebuilt tree the detailed route ended with 0 markers and no gate over the predicted antenna limit (setup -1.519 ns at slow before the repair stage, which had begun its final session at this commit).
+- Engine, run engine-f11: SIGNOFF PASS with 27 checks, and `signoff run --release` SIGNOFF PASS with 28. Setup +2.227 ns at slow, +2.848 ns at typ, +3.203 ns at fast; hold +0.171, +0.089 and +0.036 ns; drop 0.038%; power 4.96 mW. The strict antenna reading of its GDS passes. Its layout is the one that run engine-f10's two chains gave once the scan-repair stage stopped running `optimize_mirroring`.
+- Top, run demod-r24: SIGNOFF PASS with 30 checks. Setup +0.118 ns at slow, +1.734 ns at typ, +2.418 ns at fast; hold +0.227, +0.145 and +0.088 ns in both modes; shift setup +17.251 ns; port skew 0.279 ns; DRC (3,683 s), LVS, antennas, equivalence and RTL checks clean; drop 0.227%; power 77.0 mW; global route overflow 0; detailed route 0 markers. `signoff run --release` on the same files failed only its record check, because it compared with the figures of demod-r22 (wire length 3.774 against 3.945 mm, excepted endpoints 3,260 against 3,262); it was run again after the `--record` run had written demod-r24's figures (runs/demod-r24.rst gives its verdict).
+- Own checks on demod-r24's sign-off files (`make signoff`, 370 s): flat timing passes at slow and fast, with every engine port inside its budget at all four placements; the latency table passes (worst return setup +0.458 ns at slow); all eight chains of the top and both of the engine flush bit for bit at 40 ns; the boundary skew of every engine passes at both corners (worst +0.209 ns, engine 2 at slow); the added drop 0.265% passes. Missed: the strict antenna reading of the top's GDS (5 gates over 200, one of them over 220: 232.3 at a delay cell that the budget stage put on an engine output, `signoff/pending`), and the spread of the four engines' clk-pin insertion at slow, 0.322 ns against 0.300, since the tree now delays engine 1's clk pin by three buffers to meet its partners. The pin-order check read the AXI pins along the west edge, where they no longer stand; corrected to the specification's edge table (commit with this record), it passes on demod-r24 and fails on demod-r22.
 
 The history of earlier runs is in runs/README.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +1.883 ns, top +0.093 ns at slow, +1.566 ns at typ, +2.264 ns at fast; signed off at both levels | engine-f8, demod-r22 |
-| Hold at slow and fast, 50 ps | met | engine +0.039 ns; top +0.222 ns at slow, +0.135 ns at typ, +0.069 ns at fast, in shift +0.222, +0.122 and +0.054 ns | engine-f8, demod-r22 |
-| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; its registers arrive at 4.449 ns at slow against 4.497 ns for `clk`'s | demod-r22 |
-| Scan shift clock | 40 ns | the engine's two chains of 524 flops and the top's eight chains of 1,044 or 1,045 flops (with the engines' chains and lockup latches) flush bit for bit in shift at 40 ns on the final netlists; shift setup +17.189 ns, port skew 0.413 ns against 1.2 | demod-r22 |
-| Port budgets | samples 3.5, soft bits 4.8, irq 4.3, AXI 7.8 ns | `sdc`, `constrained` and `exceptions` pass at both levels; in flat timing every engine port meets its budget at all four placements (latest input 3.186 ns at slow, earliest +0.025 ns at fast, outputs from 4.704 ns, output hold at most -0.048 ns) | engine-f8, demod-r22 |
+| Core clock, setup at slow with 5% OCV and 260 ps | 8.68 ns | engine +2.227 ns, top +0.118 ns at slow, +1.734 ns at typ, +2.418 ns at fast; signed off at both levels | engine-f11, demod-r24 |
+| Hold at slow and fast, 50 ps | met | engine +0.036 ns; top +0.227 ns at slow, +0.145 ns at typ, +0.088 ns at fast, the same in shift | engine-f11, demod-r24 |
+| Register clock | 17.36 ns, gated from `clk` | a generated clock on the gate; its registers arrive at 4.214 ns at slow against 4.233 ns for `clk`'s | demod-r24 |
+| Scan shift clock | 40 ns | the engine's two chains of 524 flops and the top's eight chains of 1,044 or 1,045 flops (with the engines' chains and lockup latches) flush bit for bit in shift at 40 ns on the final netlists; shift setup +17.251 ns, port skew 0.279 ns against 1.2 | demod-r24 |
+| Port budgets | samples 3.5, soft bits 4.8, irq 4.3, AXI 7.8 ns | `sdc`, `constrained` and `exceptions` pass at both levels; in flat timing every engine port meets its budget at all four placements | engine-f11, demod-r24 |
+| Engine boundary skew | 0.3 ns | every engine within it at slow and fast (worst +0.209 ns, engine 2 at slow); the clk pins' insertion spreads 0.322 ns at slow (missed) and 0.132 ns at fast | demod-r24 |
 | Starting utilization | 52% | engine 52.0%; top 51.8% flat, keep-out excluded | demod-r5 |
-| Outline | 3152 x 1970 um, fixed at RTL freeze (`die_area_um2` at most 6,209,440) | 3152 x 1970 um (6.21 mm2), keep-out 788 x 788 um at the north-east corner; the floorplan stops if the synthesized areas need a wider die (they need 3,151 um) | demod-r22, demod-r23 |
-| Channels between partitions | at most 40 um | 39.84 um between the engines of each row | demod-r22 |
-| Bank read latency | six cycles from every bank | bench `test=latency` for all 32 pairs; flat timing: every pair meets setup and hold at both corners, worst return setup +0.127 ns at slow ([latency table](doc/handoff/latency_table.rst)) | bench, demod-r22 |
+| Outline | 3152 x 1970 um, fixed at RTL freeze (`die_area_um2` at most 6,209,440) | 3152 x 1970 um (6.21 mm2), keep-out 788 x 788 um at the north-east corner; the floorplan stops if the synthesized areas need a wider die (they need 3,151 um) | demod-r24 |
+| Channels between partitions | at most 40 um | 39.84 um between the engines of each row | demod-r24 |
+| Bank read latency | six cycles from every bank | bench `test=latency` for all 32 pairs; flat timing: every pair meets setup and hold at both corners, worst return setup +0.458 ns at slow | bench, demod-r24 |
 | Throughput | one segment in 1,024 cycles | `FIGURE segment_cycles 1024` | bench `test=workload` |
-| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.257%, added 0.295% | engine-f8, demod-r22 |
-| DRC and LVS | clean | clean at both levels | engine-f8, demod-r22 |
-| Global route | no overflow before detailed routing | 199 (demod-r22); none with the current floorplan and settings | demod-r22, demod-r23 |
-| Cells | about 15,000 an engine, 16,000 top (corrected to about 15,800 and 28,000 after synthesis, specification's Cell count) | engine 15,849 (14,970 without buffers and ties); top 27,845 (25,272), 41,518 placed | engine-f9, demod-r22 |
+| Static IR drop | 3% (2% top, 1% engine) | engine 0.038%, top 0.227%, added 0.265% | engine-f11, demod-r24 |
+| DRC and LVS | clean | clean at both levels | engine-f11, demod-r24 |
+| Antennas, strict reading of the GDS | no gate over 200 | engine: none; top: 5 gates over 200, one over 220 (missed) | engine-f11, demod-r24 |
+| Global route | no overflow before detailed routing | 0 | demod-r24 |
+| Cells | about 15,000 an engine, 16,000 top (corrected to about 15,800 and 28,000 after synthesis, specification's Cell count) | engine 15,849 synthesized, 17,288 placed; top 27,845 (25,272 without buffers and ties), 41,039 placed | engine-f11, demod-r24 |
 
-Closed: the specification, interface, integration and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top, each survivor listed with its reason in the specification's Verification section); sign-off of the flow of commit ef88b77 at both levels (engine-f8, demod-r22); the hand-off views (`make handoff`), whose stand-alone SDC times demod-r22's database to the same slack as the project's at every port, mode and corner.
+Closed: the specification, interface, integration and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top, each survivor listed with its reason in the specification's Verification section); sign-off of both levels of the current flow (engine-f11, demod-r24); the hand-off views (`make handoff`), made from demod-r24 (runs/demod-r24.rst).
 
-Open: the clean `make signoff` of the current flow, in one invocation from an empty build folder, with the strict antenna reading of its GDS (`signoff/pending` keeps demod-r22's row until then); release 1.0, which stands on that run. Known weaknesses: the repair after routing and its ECO time the nets they create without wires, with margins of 0.10 ns for hold and 0.1 ns for setup derived from the measured gaps (specification, ECO margins); the budget stage keeps a margin of 0.03 ns for the engines' ports; the L corridors that keep detoured nets off the banks are laid by rule; the antenna prediction covers SRAM inputs and the input ports' nets, not a climbing route into a gate that a cell drives, which only the strict reading of the GDS judges; the detailed router's last iterations can run one worker alone for 15 to 45 minutes (demod-r17 to demod-r19); the sample SRAM's clock arrived 0.33 ns after its capture registers' mean at slow (demod-r18); one tie cell per tied pin makes 5,583 ties at the top (specification, Cell count); `optimize_mirroring` still runs in detailed placement and at the tree, where run engine-f10 saw no change over four environments but whose tie is the same as the scan-repair stage's.
+Open: the one-invocation `make signoff` from an empty build folder (demod-r24 took two, and the tie-cell change of commit 8389098 has run only as a placement probe); the strict antenna reading of the top (`signoff/pending`: the flow's prediction covers SRAM inputs and the input ports' nets, not nets that a hardened block or a standard cell drives); the clk-pin insertion spread at slow (0.322 ns against 0.300); release 1.0, which stands on those. Known weaknesses: the repair stage's `repair_timing` stopped at -0.725 ns on paths through weak drivers of long routes, which only the budget stage's stronger buffer closed (demod-r24), and one net there carries 18 antenna diodes; the repair after routing and its ECO time the nets they create without wires, with margins of 0.10 ns for hold and 0.1 ns for setup derived from the measured gaps (specification, ECO margins); the budget stage keeps a margin of 0.03 ns for the engines' ports and left one, engine 2's `eng_done`, 0.022 ns short of it (flat timing passes it); the L corridors that keep detoured nets off the banks are laid by rule; the detailed router's last iterations can run one worker alone for 15 to 45 minutes (demod-r17 to demod-r19); one tie cell per tied pin makes 5,583 ties at the top (specification, Cell count); `optimize_mirroring` still runs in detailed placement and at the tree, where run engine-f10 saw no change over four environments but whose tie is the same as the scan-repair stage's.
 
 ### RTL freeze
 
