@@ -229,6 +229,38 @@ figures, failed only its record check against demod-r22's figures::
 
 It was run again once runs/signoff.csv held this run's figures; its verdict follows under Release reading.
 
+Release reading
+---------------
+
+``signoff run signoff/demod.toml --release -j 10 --out build/signoff_release/demod`` on the same files, after the
+``--record`` run (1,085 s; its DRC leaves out the kit's extra rules, as the command does for a release of over
+10,000 cells, and the ``--record`` run's DRC above ran them)::
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults
+
+With the engine's ``--release`` reading above, both levels pass the release bars on this build. Release 1.0 is
+still not made: the own checks leave two targets open (the strict antenna reading of the top and the clk-pin
+spread at slow), and the build took two invocations.
+
+Hand-off
+--------
+
+``make -j8 handoff RUN=demod-r24`` in the run's checkout (215 s) wrote 35 files and the manifest to build/handoff/:
+for ``demod`` and for ``hyp_engine`` the GDS, abstract LEF, netlist, Liberty and SPEF at slow, typ and fast,
+stand-alone SDC per mode and corner and the pin order, the engine's budgets, the latency table and the SDC check.
+The manifest names commit ``242fd885a4e0-dirty``: the checkout's one change from 242fd88 was runs/signoff.csv,
+which the ``--record`` run writes. The stand-alone SDC times both final databases as the project's SDC does, at
+every mode and corner::
+
+  compare_sdc: pass demod func slow: setup 0.1181 ns, hold 0.2267 ns, 336 figures, largest difference 0.0 ps
+  compare_sdc: pass demod shift fast: setup 18.6939 ns, hold 0.0882 ns, 336 figures, largest difference 0.0 ps
+  compare_sdc: pass hyp_engine func fast: setup 3.2029 ns, hold 0.0361 ns, 670 figures, largest difference 0.0 ps
+  compare_sdc: every timing agrees within 1.0 ps
+
+doc/handoff/ holds the latency table and both pin orders from this hand-off; the top's pin order there had still
+been the one from before the AXI pins moved to the north edge.
+
 Strict antenna reading of the top's GDS (``scripts/antenna_strict.py``, 1,620 s)::
 
   antenna_strict: gate at (1025.36, 1452.325) um: cumulative metal ratio 232.3 (m1 2.8, m2 4.4, m3 225.0)

@@ -11,7 +11,7 @@ The routed block (run demod-r24): the two north engines at the north edge with t
 Both levels of the current flow are signed off by `make signoff` from an empty build folder: runs engine-f11 and demod-r24 (runs/demod-r24.rst), SIGNOFF PASS at both levels, made at commit 6b4aaf5 with the fix of commit 242fd88. That was not one invocation: the first stopped after 7,546 s in the ECO's first session on a fault of that session, fixed in 242fd88, and a second invocation in the same folder went on from the repair stage. Counting each stage once, the build took about 2 h 42 min to the top's GDS and sign-off 62 minutes more. Two own targets are missed (below), so the closure is not complete, and release 1.0 is not made. Commit 8389098, which came after the run, moves tie cells onto their loads at detailed placement; no full run has that change yet. Every figure below names its run.
 
 - Engine, run engine-f11: SIGNOFF PASS with 27 checks, and `signoff run --release` SIGNOFF PASS with 28. Setup +2.227 ns at slow, +2.848 ns at typ, +3.203 ns at fast; hold +0.171, +0.089 and +0.036 ns; drop 0.038%; power 4.96 mW. The strict antenna reading of its GDS passes. Its layout is the one that run engine-f10's two chains gave once the scan-repair stage stopped running `optimize_mirroring`.
-- Top, run demod-r24: SIGNOFF PASS with 30 checks. Setup +0.118 ns at slow, +1.734 ns at typ, +2.418 ns at fast; hold +0.227, +0.145 and +0.088 ns in both modes; shift setup +17.251 ns; port skew 0.279 ns; DRC (3,683 s), LVS, antennas, equivalence and RTL checks clean; drop 0.227%; power 77.0 mW; global route overflow 0; detailed route 0 markers. `signoff run --release` on the same files failed only its record check, because it compared with the figures of demod-r22 (wire length 3.774 against 3.945 mm, excepted endpoints 3,260 against 3,262); it was run again after the `--record` run had written demod-r24's figures (runs/demod-r24.rst gives its verdict).
+- Top, run demod-r24: SIGNOFF PASS with 30 checks. Setup +0.118 ns at slow, +1.734 ns at typ, +2.418 ns at fast; hold +0.227, +0.145 and +0.088 ns in both modes; shift setup +17.251 ns; port skew 0.279 ns; DRC (3,683 s), LVS, antennas, equivalence and RTL checks clean; drop 0.227%; power 77.0 mW; global route overflow 0; detailed route 0 markers. `signoff run --release` on the same files, once the `--record` run had written demod-r24's figures: SIGNOFF PASS with 31 checks (a first one, started before the record was written, failed only its record check against demod-r22's figures).
 - Own checks on demod-r24's sign-off files (`make signoff`, 370 s): flat timing passes at slow and fast, with every engine port inside its budget at all four placements; the latency table passes (worst return setup +0.458 ns at slow); all eight chains of the top and both of the engine flush bit for bit at 40 ns; the boundary skew of every engine passes at both corners (worst +0.209 ns, engine 2 at slow); the added drop 0.265% passes. Missed: the strict antenna reading of the top's GDS (5 gates over 200, one of them over 220: 232.3 at a delay cell that the budget stage put on an engine output, `signoff/pending`), and the spread of the four engines' clk-pin insertion at slow, 0.322 ns against 0.300, since the tree now delays engine 1's clk pin by three buffers to meet its partners. The pin-order check read the AXI pins along the west edge, where they no longer stand; corrected to the specification's edge table (commit with this record), it passes on demod-r24 and fails on demod-r22.
 
 The history of earlier runs is in runs/README.rst.
@@ -35,9 +35,9 @@ The history of earlier runs is in runs/README.rst.
 | Global route | no overflow before detailed routing | 0 | demod-r24 |
 | Cells | about 15,000 an engine, 16,000 top (corrected to about 15,800 and 28,000 after synthesis, specification's Cell count) | engine 15,849 synthesized, 17,288 placed; top 27,845 (25,272 without buffers and ties), 41,039 placed | engine-f11, demod-r24 |
 
-Closed: the specification, interface, integration and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top, each survivor listed with its reason in the specification's Verification section); sign-off of both levels of the current flow (engine-f11, demod-r24); the hand-off views (`make handoff`), made from demod-r24 (runs/demod-r24.rst).
+Closed: the specification, interface, integration and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top, each survivor listed with its reason in the specification's Verification section); sign-off of both levels of the current flow (engine-f11, demod-r24); the hand-off views (`make handoff RUN=demod-r24`: 35 files with their manifest; the stand-alone SDC times both final databases to the project's figures within 1 ps at every mode and corner).
 
-Open: the one-invocation `make signoff` from an empty build folder (demod-r24 took two, and the tie-cell change of commit 8389098 has run only as a placement probe); the strict antenna reading of the top (`signoff/pending`: the flow's prediction covers SRAM inputs and the input ports' nets, not nets that a hardened block or a standard cell drives); the clk-pin insertion spread at slow (0.322 ns against 0.300); release 1.0, which stands on those. Known weaknesses: the repair stage's `repair_timing` stopped at -0.725 ns on paths through weak drivers of long routes, which only the budget stage's stronger buffer closed (demod-r24), and one net there carries 18 antenna diodes; the repair after routing and its ECO time the nets they create without wires, with margins of 0.10 ns for hold and 0.1 ns for setup derived from the measured gaps (specification, ECO margins); the budget stage keeps a margin of 0.03 ns for the engines' ports and left one, engine 2's `eng_done`, 0.022 ns short of it (flat timing passes it); the L corridors that keep detoured nets off the banks are laid by rule; the detailed router's last iterations can run one worker alone for 15 to 45 minutes (demod-r17 to demod-r19); one tie cell per tied pin makes 5,583 ties at the top (specification, Cell count); `optimize_mirroring` still runs in detailed placement and at the tree, where run engine-f10 saw no change over four environments but whose tie is the same as the scan-repair stage's.
+Open: the one-invocation `make signoff` from an empty build folder (demod-r24 took two, and the tie-cell change of commit 8389098 has run only as a placement probe); the strict antenna reading of the top (`signoff/pending`: the flow's prediction covers SRAM inputs and the input ports' nets, not nets that a hardened block or a standard cell drives); the clk-pin insertion spread at slow (0.322 ns against 0.300); release 1.0, which stands on those: both levels pass `signoff run --release` on demod-r24's build, but with the two own targets above open it would be a release that is not signed off, so none is made. Known weaknesses: the repair stage's `repair_timing` stopped at -0.725 ns on paths through weak drivers of long routes, which only the budget stage's stronger buffer closed (demod-r24), and one net there carries 18 antenna diodes; the repair after routing and its ECO time the nets they create without wires, with margins of 0.10 ns for hold and 0.1 ns for setup derived from the measured gaps (specification, ECO margins); the budget stage keeps a margin of 0.03 ns for the engines' ports and left one, engine 2's `eng_done`, 0.022 ns short of it (flat timing passes it); the L corridors that keep detoured nets off the banks are laid by rule; the detailed router's last iterations can run one worker alone for 15 to 45 minutes (demod-r17 to demod-r19); one tie cell per tied pin makes 5,583 ties at the top (specification, Cell count); `optimize_mirroring` still runs in detailed placement and at the tree, where run engine-f10 saw no change over four environments but whose tie is the same as the scan-repair stage's.
 
 ### RTL freeze
 
