@@ -3,7 +3,7 @@ Integration
 
 The demodulator is handed to the chip as one hard block, ``demod``, in IHP SG13G2. It is 3152 x 1970 um, runs on one core clock of 115.2 MHz at its west edge, takes a register clock phase and two resets beside it, and is powered through TopMetal2 straps that run across its whole width. Inside it are four copies of the hardened hypothesis engine ``hyp_engine`` and 11 SRAMs from the kit. This guide gives what you need to place, power, clock, reset and test the block, and to time it at its ports. What the ports and registers do is in the interface document, and the plan with its derived sizes is in the specification.
 
-Both levels are signed off with SIGNOFF PASS: the engine in run engine-f8, whose layout run engine-f9 rebuilt unchanged for the block, and the assembled block in run demod-r22.
+Both levels are signed off with SIGNOFF PASS, and pass ``signoff run --release``: the engine in run engine-f11 and the assembled block in run demod-r24, both made by ``make signoff`` from an empty build folder (runs/demod-r24.rst). The hand-off views come from that build (``make handoff RUN=demod-r24``).
 
 Outline and orientation
 -----------------------
@@ -56,7 +56,7 @@ The block has 165 signal pins, 39 on the west edge, 115 on the north edge and 11
      - x = 2187.84 to 2424.48
      - Metal2, Metal4
 
-West pins are counted from south to north, and north and south pins from west to east. The spans of the west and south pins are those of run demod-r22's final database, and the north pins' span that of the floorplan of run demod-r23, which moved the AXI pins from the west edge's north half, behind the sample SRAM, to the north edge above the register logic (the specification's floorplan gives the reason). ``make handoff`` writes every pin's edge, index, layer and centre from the final database to ``demod_pin_order.csv``, and the engine's to ``engine_pin_order.csv``. Take the positions from the files that it writes. The soft-bit pins lie between the south engines and the symbol buffers, so their span follows the engines' width.
+West pins are counted from south to north, and north and south pins from west to east. The spans are those of run demod-r24's final database; run demod-r23's floorplan first which moved the AXI pins from the west edge's north half, behind the sample SRAM, to the north edge above the register logic (the specification's floorplan gives the reason). ``make handoff`` writes every pin's edge, index, layer and centre from the final database to ``demod_pin_order.csv``, and the engine's to ``engine_pin_order.csv``. Take the positions from the files that it writes. The soft-bit pins lie between the south engines and the symbol buffers, so their span follows the engines' width.
 
 The ports, their clocks and their budgets are:
 
@@ -167,18 +167,18 @@ The static IR-drop limit of 3% is shared between the levels, because their drops
      - Run
    * - Assembled block, its own grid
      - 2%
-     - 0.257% (3.08 mV)
-     - demod-r22
+     - 0.227% (2.72 mV)
+     - demod-r24
    * - Engine, its own grid
      - 1%
      - 0.038%
-     - engine-f8
+     - engine-f11
    * - Both
      - 3%
-     - 0.295%
-     - demod-r22 with engine-f8
+     - 0.265%
+     - demod-r24 with engine-f11
 
-Sign-off computes the drop with ideal supplies on the TopMetal2 straps, so the drop in your grid up to those straps comes on top of these figures. The power behind them is 78.1 mW (clock 30.5 mW, SRAMs and engines 23.1 mW), at the typical corner on the testbench's workload run (run demod-r22). Both figures are estimates, for the reasons given under SRAM views.
+Sign-off computes the drop with ideal supplies on the TopMetal2 straps, so the drop in your grid up to those straps comes on top of these figures. The power behind them is 77.0 mW (clock 29.0 mW, SRAMs and engines 23.1 mW), at the typical corner on the testbench's workload run (run demod-r24). Both figures are estimates, for the reasons given under SRAM views.
 
 Clocks
 ------
@@ -196,12 +196,12 @@ Clocks
      - port ``clk``
      - 8.68 ns
      - ``func``
-     - 4.497 ns (run demod-r22)
+     - 4.233 ns (run demod-r24)
    * - ``reg_clk``
      - output of the register clock gate, enabled by ``reg_phase``
      - 17.36 ns
      - ``func``
-     - 4.449 ns (run demod-r22)
+     - 4.214 ns (run demod-r24)
    * - ``scan_clk``
      - port ``clk``
      - 40 ns
@@ -212,7 +212,7 @@ The core clock enters at the ``clk`` pin, at the middle of the west edge (y = 97
 
 The register clock is made inside the block. ``reg_clk`` is ``clk`` passed through a latch-based clock gate in ``clock_reset`` whose enable is ``reg_phase`` and whose test enable is ``scan_en``. When ``reg_phase`` is high in a ``clk`` cycle, the next rising edge of ``clk`` is also a rising edge of ``reg_clk``. Your clock controller must drive ``reg_phase`` from a ``clk`` register, high in every second cycle, in the cycle before each rising edge of the fabric's 57.6 MHz clock. The block's register clock is then in phase with the fabric's whatever the resets do, and the AXI4-Lite paths have their budget of 7.8 ns at each end of the 17.36 ns period. ``reg_phase`` is timed against ``clk`` like a sample input (3.5 ns). The constraints describe ``reg_clk`` as a generated clock at the gate's ``GCLK`` pin (``u_clock_reset.u_reg_gate.u_cell/GCLK``) with the edges 1, 2 and 5 of ``clk``, so it keeps the high pulse of ``clk``. Every path between ``clk`` and ``reg_clk`` is timed as synchronous, without exceptions. If ``reg_phase`` stays low, ``reg_clk`` stops and the AXI4-Lite port does not answer, while the core runs on.
 
-The AXI4-Lite master must run on the fabric's 57.6 MHz clock, with its registers clocked at the arrival of ``reg_clk`` inside the block (4.449 ns at slow in run demod-r22).
+The AXI4-Lite master must run on the fabric's 57.6 MHz clock, with its registers clocked at the arrival of ``reg_clk`` inside the block (4.214 ns at slow in run demod-r24).
 
 Resets
 ------
@@ -267,7 +267,7 @@ The block has full scan with mux-D flops, eight chains and one shift mode. Funct
 
 Chain k (0 to 7) runs from ``scan_in[k]`` through 520 or 521 of the top's flops and a lockup latch into chain k mod 2 of engine k / 2 (rounded down), whose 524 flops end at the engine's ``scan_out`` and so at the block's ``scan_out[k]``. A chain holds 1,044 or 1,045 flops (run demod-r22), and lockup latches stand where a chain crosses from one branch of the clock tree into another. The synchronizers' flops lead their chains, so no chain ends on a synchronizer's first stage. The stitch stage lists every element of every chain in shift order from ``scan_in``, in ``build/demod/reports/scan_chains.txt`` (the engines' elements as ``INSTANCE/NAME``) and ``build/engine/reports/scan_chains.txt``. ``make handoff`` does not copy these lists, so take them from the build.
 
-In run demod-r22 every chain traced from ``scan_in`` to ``scan_out`` as the chain report gives it and flushed bit for bit at 40 ns on the final netlists, with ``scan_in`` changed and ``scan_out`` read at the falling edge. Shift setup has +17.189 ns at slow and shift hold +0.054 ns at fast, and the shift port skew is 0.413 ns against 1.2 ns.
+In run demod-r24 every chain traced from ``scan_in`` to ``scan_out`` as the chain report gives it and flushed bit for bit at 40 ns on the final netlists, with ``scan_in`` changed and ``scan_out`` read at the falling edge. Shift setup has +17.251 ns at slow and shift hold +0.088 ns at fast, and the shift port skew is 0.279 ns against 1.2 ns.
 
 The project constrains and simulates the shift alone. It has no capture-mode constraints and no test patterns, and sign-off compares the netlist with the RTL only with ``scan_en`` and ``test_mode`` at 0. The SRAMs are not on the chains, and their wrappers tie the BIST inputs inactive, so the block gives no memory test access.
 
@@ -332,31 +332,31 @@ The kit's extraction rules are nominal only, so the slow and fast parasitics sca
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Worst slack (ns), run demod-r22
+   * - Worst slack (ns), run demod-r24
      - slow
      - typ
      - fast
    * - ``func`` setup
-     - +0.093
-     - +1.566
-     - +2.264
+     - +0.118
+     - +1.734
+     - +2.418
    * - ``func`` hold
-     - +0.222
-     - +0.135
-     - +0.069
+     - +0.227
+     - +0.145
+     - +0.088
    * - ``shift`` setup
-     - +17.189
+     - +17.251
      -
      -
    * - ``shift`` hold
-     - +0.222
-     - +0.122
-     - +0.054
+     - +0.227
+     - +0.145
+     - +0.088
 
 Engine abstract and budgets
 ---------------------------
 
-The engine is handed over as its abstract (``hyp_engine.lef``), its timing views at the three corners (``hyp_engine_slow.lib``, ``hyp_engine_typ.lib``, ``hyp_engine_fast.lib``, written from the routed engine without input drivers), its GDS, netlist and functional SDC. It is 838.08 x 480.06 um (run engine-f8), with all 332 signal pins on its south edge on Metal2 and Metal4, the clock pin in the middle, and its supply pins on Metal5. The abstract obstructs Metal1 to Metal4 and carries antenna figures for its pins. In the block the north engines are placed R0 and the south engines MX, so the pins of every copy face the banks, in the same order, and the two engines of a row stand 39.84 um apart (run demod-r22).
+The engine is handed over as its abstract (``hyp_engine.lef``), its timing views at the three corners (``hyp_engine_slow.lib``, ``hyp_engine_typ.lib``, ``hyp_engine_fast.lib``, written from the routed engine without input drivers), its GDS, netlist and functional SDC. It is 838.08 x 480.06 um (run engine-f11), with all 332 signal pins on its south edge on Metal2 and Metal4, the clock pin in the middle, and its supply pins on Metal5. The abstract obstructs Metal1 to Metal4 and carries antenna figures for its pins. In the block the north engines are placed R0 and the south engines MX, so the pins of every copy face the banks, in the same order, and the two engines of a row stand 39.84 um apart (run demod-r24).
 
 One set of port budgets holds at all four placements. Every engine port is registered at the engine's side, and each budget is counted from the mean clock arrival at the engine's registers.
 
@@ -368,24 +368,24 @@ One set of port budgets holds at all four placements. Every engine port is regis
      - Dir
      - Budget at the engine's pin
      - Top's share
-     - Flat timing, run demod-r22
+     - Flat timing, run demod-r24
    * - ``ret_data``, ``corr_*``, ``cfg_*``, ``eng_start``, ``eng_abort``, ``rst_n``, ``scan_in``
      - in
      - arrive by 3.5 ns after the edge
      - 3.5 ns from its register
-     - latest 3.186 ns at slow, earliest +0.025 ns at fast
+     - latest 3.134 ns at slow, earliest +0.012 ns at fast
    * - ``req_*``, ``cand_*``, ``eng_done``, ``eng_saturated``, ``scan_out``
      - out
      - valid by 4.0 ns after the edge
      - 8.68 - 4.0 - 0.26 = 4.42 ns to its register
-     - required from 4.704 ns at slow, no hold needed past -0.048 ns at fast
+     - required from 5.264 ns at slow, no hold needed past -0.030 ns at fast
 
-The engine's own SDC states these as an input delay of 3.5 ns and an output delay of 4.68 ns. It takes the mean clock arrival from the sign-off tool, as the project's top-level files do. Sign-off times the top with the engines as their Liberty views, so its figures for paths that end or start inside an engine rest on the abstract. The project's flat timing, on the netlists and extracted parasitics of both levels, gives the figures in the table. In the same run each engine's registers were clocked within 0.146 ns of the top's registers that talk to them at slow (engine 1), and the four engine clock pins within 0.207 ns of each other.
+The engine's own SDC states these as an input delay of 3.5 ns and an output delay of 4.68 ns. It takes the mean clock arrival from the sign-off tool, as the project's top-level files do. Sign-off times the top with the engines as their Liberty views, so its figures for paths that end or start inside an engine rest on the abstract. The project's flat timing, on the netlists and extracted parasitics of both levels, gives the figures in the table. In the same run each engine's registers were clocked within 0.209 ns of the top's registers that talk to them at slow (engine 2) and 0.100 ns at fast, and the four engine clock pins within 0.322 ns of each other at slow, over the project's 0.300 ns (engine 1's clk pin carries three delay buffers from the tree stage), and 0.132 ns at fast.
 
 Latency table
 -------------
 
-Read data reach every engine from every bank six cycles after the request. The crossbar is a fixed rotation without arbitration, so the latency is the same for all 32 engine-bank pairs, and no stage can be added to it. The testbench run ``test=latency`` checks the six cycles at the engines' ports for every pair. The latency table (Read path slack), generated from flat timing, gives the worst request and return slack of each pair at both corners. In run demod-r22 every pair meets setup and hold. The worst return setup is +0.127 ns at slow (engine 0 and bank 6, from the SRAM read into its capture register), request setup is at least +2.918 ns at slow, and request and return hold at fast are at least +0.075 ns and +0.080 ns.
+Read data reach every engine from every bank six cycles after the request. The crossbar is a fixed rotation without arbitration, so the latency is the same for all 32 engine-bank pairs, and no stage can be added to it. The testbench run ``test=latency`` checks the six cycles at the engines' ports for every pair. The latency table (Read path slack), generated from flat timing, gives the worst request and return slack of each pair at both corners. In run demod-r24 every pair meets setup and hold. The worst return setup is +0.458 ns at slow (engine 0 and bank 7), request setup is at least +2.942 ns at slow, and request and return hold at fast are at least +0.088 ns and +0.114 ns.
 
 SRAM views
 ----------
@@ -461,14 +461,14 @@ The block's and the engine's GDS and netlist carry the same file names in ``buil
 Known weaknesses and open items
 -------------------------------
 
-The one open item, in the project's pending list, is the strict antenna reading of the block's GDS. Under a strict copy of the kit's antenna deck, 6 gates read over the ratio of 200 and 4 of them over the 220 that may stand, all SRAM inputs on routes that climb to Metal4 or Metal5 at their driver: bank 1's ``B_ADDR[6]`` at 267.4, bank 0's ``A_ADDR[0]`` at 221.0 and the sample SRAM's ``A_BIST_BM[16]`` at 205.2 (run demod-r22). The sign-off antenna check passes. The flow now puts a diode beside each such input after every route, and no GDS of that flow has been read yet.
+Two own targets are open. The project's pending list holds the strict antenna reading of the block's GDS: under a strict copy of the kit's antenna deck, 5 gates read over the ratio of 200 and one of them over the 220 that may stand, a delay cell on engine 0's output ``cand_mag[12]`` at 232.3 (run demod-r24). None is an SRAM input: the flow's prediction now gives those a diode, but it does not yet cover nets that an engine or a standard cell drives. The sign-off antenna check passes. The four engines' clk pins spread 0.322 ns at slow against the project's 0.300 ns, while every engine meets the boundary skew to its partners.
 
 The other weaknesses that concern you, from the README's Status section and the runs:
 
-- The database of run demod-r22 came from four make invocations in one build folder, and ``make signoff`` has not run end to end in one invocation.
-- The engine's detailed route is not repeatable. Two layouts come from the same inputs and differ in their antenna diodes (run engine-f4), so a rebuild can give another engine GDS.
-- The repair after routing and its ECO time the nets that they create without wires, with fixed margins of 0.10 ns for hold and 0.1 ns for setup (the specification's ECO margins derive them). The budget stage keeps a margin of 0.03 ns for the engines' ports, of which flat timing left 0.025 ns at one input (run demod-r22).
-- The clock tree clocks the top's registers that talk to engine 1 about 0.36 ns after engine 1's own at slow. One buffer on each late engine's clock pin takes the gap to 0.146 ns, chosen at the fast corner alone, rather than a balanced tree.
+- The database of run demod-r24 came from two make invocations in one build folder (the first stopped in the ECO on a fault that was then fixed), so ``make signoff`` has not yet run end to end in one invocation.
+- The engine's rebuilds gave two layouts until the scan-repair stage stopped running ``optimize_mirroring`` (run engine-f10); since then two chains and run engine-f11 gave one layout, but detailed placement and the tree stage still run it.
+- The repair after routing and its ECO time the nets that they create without wires, with fixed margins of 0.10 ns for hold and 0.1 ns for setup (the specification's ECO margins derive them). The budget stage keeps a margin of 0.03 ns for the engines' ports, and left engine 2's ``eng_done`` 0.022 ns short of it in its own reading; flat timing passes every port (run demod-r24).
+- The tree stage delays an early engine's clk pin to its partners (engine 1: three buffers, from +0.345 to -0.059 ns at slow on placement estimates) but cannot advance a late one: engine 2's partners arrive 0.209 ns before it at slow after routing (run demod-r24).
 - The sample SRAM's clock arrives 0.33 ns after its capture registers' mean at slow (run demod-r18).
-- Sign-off of run demod-r22 notes that metal density was not checked, and the flow inserts no metal fill, so fill and density are left to the chip.
+- Sign-off of run demod-r24 notes that metal density was not checked, and the flow inserts no metal fill, so fill and density are left to the chip.
 - The power and IR-drop figures are estimates at the typical corner, for the reasons under SRAM views.
