@@ -123,8 +123,10 @@ at detailed placement unchanged). This run does not have that change.
 Engine, run engine-f11
 ----------------------
 
-The same layout as run engine-f10's two chains without ``optimize_mirroring`` in the scan-repair stage: setup
-+2.219 ns at slow in the flow's reading after the detailed route, 0 markers.
+Its final.def is byte for byte the one that run engine-f10's two chains without ``optimize_mirroring`` in the
+scan-repair stage gave (MD5 b82865b0cffc9dedcd8ffbe0709b4c34 for all three), so a third build from the same inputs,
+in another folder and make invocation, repeated that layout: setup +2.219 ns at slow in the flow's reading after
+the detailed route, 0 markers.
 
 ::
 

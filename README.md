@@ -10,7 +10,7 @@ The routed block (run demod-r24): the two north engines at the north edge with t
 
 Both levels of the current flow are signed off by `make signoff` from an empty build folder: runs engine-f11 and demod-r24 (runs/demod-r24.rst), SIGNOFF PASS at both levels, made at commit 6b4aaf5 with the fix of commit 242fd88. That was not one invocation: the first stopped after 7,546 s in the ECO's first session on a fault of that session, fixed in 242fd88, and a second invocation in the same folder went on from the repair stage. Counting each stage once, the build took about 2 h 42 min to the top's GDS and sign-off 62 minutes more. Two own targets are missed (below), so the closure is not complete, and release 1.0 is not made. Commit 8389098, which came after the run, moves tie cells onto their loads at detailed placement; no full run has that change yet. Every figure below names its run.
 
-- Engine, run engine-f11: SIGNOFF PASS with 27 checks, and `signoff run --release` SIGNOFF PASS with 28. Setup +2.227 ns at slow, +2.848 ns at typ, +3.203 ns at fast; hold +0.171, +0.089 and +0.036 ns; drop 0.038%; power 4.96 mW. The strict antenna reading of its GDS passes. Its layout is the one that run engine-f10's two chains gave once the scan-repair stage stopped running `optimize_mirroring`.
+- Engine, run engine-f11: SIGNOFF PASS with 27 checks, and `signoff run --release` SIGNOFF PASS with 28. Setup +2.227 ns at slow, +2.848 ns at typ, +3.203 ns at fast; hold +0.171, +0.089 and +0.036 ns; drop 0.038%; power 4.96 mW. The strict antenna reading of its GDS passes. Its final.def is byte for byte the one that run engine-f10's two chains gave once the scan-repair stage stopped running `optimize_mirroring`, so three builds from the same inputs now give one layout.
 - Top, run demod-r24: SIGNOFF PASS with 30 checks. Setup +0.118 ns at slow, +1.734 ns at typ, +2.418 ns at fast; hold +0.227, +0.145 and +0.088 ns in both modes; shift setup +17.251 ns; port skew 0.279 ns; DRC (3,683 s), LVS, antennas, equivalence and RTL checks clean; drop 0.227%; power 77.0 mW; global route overflow 0; detailed route 0 markers. `signoff run --release` on the same files, once the `--record` run had written demod-r24's figures: SIGNOFF PASS with 31 checks (a first one, started before the record was written, failed only its record check against demod-r22's figures).
 - Own checks on demod-r24's sign-off files (`make signoff`, 370 s): flat timing passes at slow and fast, with every engine port inside its budget at all four placements; the latency table passes (worst return setup +0.458 ns at slow); all eight chains of the top and both of the engine flush bit for bit at 40 ns; the boundary skew of every engine passes at both corners (worst +0.209 ns, engine 2 at slow); the added drop 0.265% passes. Missed: the strict antenna reading of the top's GDS (5 gates over 200, one of them over 220: 232.3 at a delay cell that the budget stage put on an engine output, `signoff/pending`), and the spread of the four engines' clk-pin insertion at slow, 0.322 ns against 0.300, since the tree now delays engine 1's clk pin by three buffers to meet its partners. The pin-order check read the AXI pins along the west edge, where they no longer stand; corrected to the specification's edge table (commit with this record), it passes on demod-r24 and fails on demod-r22.
 
