@@ -132,7 +132,7 @@ The plan was reviewed against the targets before design work began, by reading i
      - On the top's GDS of run demod-r22 the strict reading finds six SRAM input gates over 200, up to 267.4 on bank 1's ``B_ADDR[6]``. Each route climbs to Metal4 or Metal5 at its driver and comes down in stages to the pin, so the gate holds all the lower metal before the driver's diffusion joins. The router's check counts that diffusion wherever it joins and passes them.
      - serious
      - ``scripts/antenna_predict.py`` predicts the strict reading of every gate on the nets into SRAM inputs and on the input ports' nets, and each gate at 150 or more gets a diode beside it in every routed antenna round (``repair_routed_antennas``).
-     - Probe on demod-r22's final database: the prediction matched the deck's three flagged pins within 1.2, one round of 14 diodes cleared them, and the deck then flagged a port's input buffer at 233.8 (predicted 234.3), which the port nets' prediction now covers. Open until the strict reading passes on the GDS of a full run of the current flow.
+     - Probe on demod-r22's final database: the prediction matched the deck's three flagged pins within 1.2, one round of 14 diodes cleared them, and the deck then flagged a port's input buffer at 233.8 (predicted 234.3), which the port nets' prediction now covers. Run demod-r24, the first full run of that flow: no SRAM input over 200 in the strict reading of its GDS, but 5 gates on nets that the prediction does not cover over 200, one at 232.3 (a budget delay cell on an engine output). Open.
    * - R21
      - A gated SRAM could be clocked past its gate
      - The repair stage's clock balancing offered every SRAM the free tree's nets, and in run demod-r20 it moved the symbol buffers' four clock pins off the back end's gated branch. Sign-off's equivalence and RTL checks failed on them.
@@ -144,19 +144,19 @@ The plan was reviewed against the targets before design work began, by reading i
      - The tree builder balances an engine's clk pin only against the other macros. On the tree of demod-r22, on placement estimates, the top's registers that talk to engine 1 arrived 0.230 ns after engine 1's at slow and 0.109 ns at fast, and only a buffer that the budget stage added after routing kept the boundary skew inside 0.3 ns (0.185 ns at slow on the final database).
      - moderate
      - The tree stage measures each engine against its partner registers at slow and fast and delays an early engine's clk pin there. The budget stage only reports the figures.
-     - Tree stage of run demod-r23: engine 1 took three buffers, from +0.457 and +0.219 ns to +0.055 and +0.063 ns at slow and fast, engine 0 two, and engines 2 and 3 stood within 0.04 ns. Figures after routing come from the clean run.
+     - Tree stage of run demod-r23: engine 1 took three buffers, from +0.457 and +0.219 ns to +0.055 and +0.063 ns at slow and fast, engine 0 two, and engines 2 and 3 stood within 0.04 ns. After routing, in run demod-r24 on sign-off's files, every engine meets 0.3 ns at slow and fast (worst 0.209 ns, engine 2 at slow), but the four clk pins spread 0.322 ns at slow against the project's 0.300. Open.
    * - R23
      - The top's global route overflows
      - Demod-r22's global route left an overflow of 199, which the detailed router cleared. On the same flow in run demod-r23, 57 of 169 lay over the sample SRAM, where the AXI nets from pins behind it crossed, and 72 in the channel at the gap mouths.
      - moderate
      - The AXI pins moved to the north edge above the register logic, Metal5 keeps all its tracks, and the global router runs 30 congestion iterations.
-     - Probes of run demod-r23 from the floorplan: overflow 6 at 15 iterations, none at 30, setup -0.62 ns at global route against -1.30 ns. The detailed route of demod-r23 starts from no overflow.
+     - Probes of run demod-r23 from the floorplan: overflow 6 at 15 iterations, none at 30, setup -0.62 ns at global route against -1.30 ns. The detailed routes of demod-r23 and demod-r24 start from no overflow.
    * - R24
      - The engine's layout is not repeatable
      - Rebuilds of the engine from the same inputs gave one of two layouts, which differ in their antenna diodes (run engine-f4).
      - moderate
      - The scan-repair stage legalizes without ``optimize_mirroring``, whose tie between equal nets followed their place in memory: an unread environment variable of 300 characters turned one flop and gave the other layout.
-     - Run engine-f10: the detailed-route stage repeated five times from one global route; without the mirroring two full chains, with and without that variable, gave the same ``final.def``. The other stages' ``optimize_mirroring`` (detailed placement, tree) held in the four environments tried, and the new layout is not yet signed off.
+     - Run engine-f10: the detailed-route stage repeated five times from one global route; without the mirroring two full chains, with and without that variable, gave the same ``final.def``. The other stages' ``optimize_mirroring`` (detailed placement, tree) held in the four environments tried. Run engine-f11, a third build in another folder, gave the same ``final.def`` byte for byte and is signed off.
    * - R25
      - The flow's timing and sign-off's disagree on shift hold
      - The ECO's shift hold session read +0.015 ns at fast where sign-off had read -0.160 ns (run demod-r19), and the ECO's margins of 0.08 and 0.1 ns stood on one run's figures.
