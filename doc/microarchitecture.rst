@@ -79,11 +79,11 @@ Control
 
 ``acq_control`` holds the state (idle, waiting for n0, acquiring, deciding, tracking). START copies the settings and clears the results. The first ``sample_strobe`` seen in the waiting state gives n0 = ``sample_count - 1`` and starts the correlator with ``corr_start`` and ``corr_first_sample``. ``eng_start`` is issued with START. When all ``eng_done`` have come, the core merges the 16 list entries into the best four, compares the best with the threshold and sets the flags. With lock it reads three cells through the readout port, one at a time and each once ``acc_quiet`` is high: the best cell {g, t_w}, then {g - 1, t_w} and {g + 1, t_w}, with g taken modulo 64. At g = 0 or 63 the read beyond the grid is made all the same, and the estimate ignores it. ``be_header_cell`` is loaded when the best cell's read returns.
 
-``freq_estimate`` then computes omega_0 and the NCO's start phase without the header phase, (3960 F + floor(495 omega_0 / 2)) mod 2^24. It has one 35-bit adder and a 16-bit shift-add multiplier around it, and runs these steps in order: den = 2 M_0 - M_lo - M_hi from ``BEST_MAG`` and four squares, num = M_hi - M_lo from the same four squares (once more with the signs swapped when num comes out negative, which gives |num|), a restoring division for q, q S, then 495 omega_0 + 7920 F, halved. A negative num subtracts q S from 63, so that the floor of the quotient by 64 is -floor(q S / 64). The estimate takes at most 282 cycles, and the state stays "deciding" throughout, so window reads get SLVERR and a START is refused. It then starts the back end with the best cell's offset, frequency word, n0, ``freq_offset`` (omega_0, which ``FREQ_OFFSET`` reads), ``be_phase_start`` and the frame settings copied at that moment. A strobe fault or ABORT stops the correlator, engines, estimator and back end and returns to idle. An engine issues no request more than one cycle after ``eng_abort`` reaches its pins, and ``acq_control`` ignores ``acc_quiet`` for 7 cycles after an abort. The merge is an insertion into four slots and takes about 35 cycles. ``be_offset`` and ``be_first_sample`` hold until the next START, ``be_header_cell`` until the next lock's first read, and the other ``be_*`` outputs and ``freq_offset`` until the next ``be_start``.
+``freq_estimate`` then computes omega_0 and the NCO's start phase without the header phase, (3960 F + floor(495 omega_0 / 2)) mod 2^24. It has one 35-bit adder and a 16-bit shift-add multiplier around it, and runs these steps in order: den = 2 M_0 - M_lo - M_hi from ``BEST_MAG`` and four squares, num = M_hi - M_lo from the same four squares (once more with the signs swapped when num comes out negative, which gives |num|), a restoring division for q, q S, then 495 omega_0 + 7920 F, halved. A negative num subtracts q S from 63, so that the floor of the quotient by 64 is -floor(q S / 64). The estimate takes at most 282 cycles, and the state stays "deciding" throughout, so window reads get SLVERR and a START is refused. It then starts the back end with the best cell's offset, frequency word, n0, ``freq_offset`` (omega_0, which ``FREQ_OFFSET`` reads), ``be_phase_start`` and the frame settings copied at that moment. A strobe fault or ABORT stops the correlator, engines, estimator and back end and returns to idle. An engine issues no request more than one cycle after ``eng_abort`` reaches its pins, and ``acq_control`` ignores ``acc_quiet`` for 7 cycles after an abort. The merge is an insertion into four slots and takes about 35 cycles. ``be_offset`` and ``be_first_sample`` hold until the next START, ``be_header_cell`` until the next lock's first read, and the other ``be_*`` outputs and ``freq_offset`` until the next ``be_start``. The cycle after the best cell returns, ``be_header`` has the back end's CORDIC take the header cell's angle, which ``HEADER_PHASE`` holds about 30 cycles later, while the neighbours are still being read. The estimate that follows takes at least 180 cycles, so the header phase is written before the state becomes tracking.
 
 ``acq_control`` gives its own reads priority on the readout port and issues them only in the deciding state, in which every AXI window read is answered with SLVERR without a read. Its reads and AXI reads therefore never meet on the port. A read never writes its cell, because the write-back delay line of each bank slice takes only engine reads.
 
 Back end
 --------
 
-``back_end`` fetches the on-time samples it needs from client 1 of the sample buffer, starting at sample n0 + t_w + 1980, no earlier than the cycle after their word is written, and before the buffer overwrites them 256 samples later. It starts up to about 155 samples behind and catches up by reading faster than the samples arrive. A simulation-only assertion in ``sample_fetch`` checks that the first sample of every granted word is 4 to 256 samples behind ``sample_count``. The NCO phase starts at ``be_phase_start``, and the header phase is added once its CORDIC angle is known. The loop's omega starts at ``freq_offset``. The two symbol buffers hold NCO outputs (w_i, w_q) of data blocks, one 32-bit word a symbol. ``busy`` is high from ``start`` to the last soft bit's transfer. ``overflow`` and ``frame_end`` are one-cycle pulses. An architectural ``clock_gate`` stops its clock when it is idle.
+``back_end`` fetches the on-time samples it needs from client 1 of the sample buffer, starting at sample n0 + t_w + 1980, no earlier than the cycle after their word is written, and before the buffer overwrites them 256 samples later. It starts up to about 155 samples behind and catches up by reading faster than the samples arrive. A simulation-only assertion in ``sample_fetch`` checks that the first sample of every granted word is 4 to 256 samples behind ``sample_count``. The NCO phase starts at ``be_phase_start`` plus the header phase, which the back end found before ``start``. The loop's omega starts at ``freq_offset``. The two symbol buffers hold NCO outputs (w_i, w_q) of data blocks, one 32-bit word a symbol. ``busy`` is high from ``start`` to the last soft bit's transfer. ``overflow`` and ``frame_end`` are one-cycle pulses. ``frame_end`` follows every transfer of the last bit, also one at the edge where an abort or strobe fault ends the frame, because ``soft_valid`` falls only one cycle after the back end's abort. ``acq_control`` sets ``IRQ_STATUS.FRAME_END`` from that pulse in any state, so the flag always agrees with the port and with ``SOFT_COUNT``. An architectural ``clock_gate`` stops its clock when it is idle.

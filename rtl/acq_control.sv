@@ -55,6 +55,7 @@ module acq_control
   output logic [31:0] be_first_sample,
   output logic [15:0] be_freq,
   output logic [31:0] be_header_cell,
+  output logic        be_header,
   output logic [23:0] be_phase_start,
   output logic [7:0]  be_frame_blocks,
   output logic [3:0]  be_kp,
@@ -379,11 +380,17 @@ module acq_control
 
   assign cell_return = !stop && (state == STATE_DECIDE) && (step == STEP_FETCH) && own_return;
 
+  // Have the back end take the header angle while the neighbours are read, so that HEADER_PHASE is written
+  // long before tracking starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       be_header_cell <= '0;
-    end else if (cell_return && read_index == READ_BEST) begin
-      be_header_cell <= ro_data;
+      be_header <= 1'b0;
+    end else begin
+      be_header <= cell_return && read_index == READ_BEST;
+      if (cell_return && read_index == READ_BEST) begin
+        be_header_cell <= ro_data;
+      end
     end
   end
 
@@ -527,7 +534,7 @@ module acq_control
     events[IRQ_LOCK] = judged && lock;
     events[IRQ_STROBE_FAULT] = strobe_fault;
     events[IRQ_OVERFLOW] = be_overflow;
-    events[IRQ_FRAME_END] = (state == STATE_TRACK) && frame_over;
+    events[IRQ_FRAME_END] = be_frame_end;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

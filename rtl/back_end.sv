@@ -7,6 +7,7 @@ module back_end (
   // Frame settings, valid with start
   input  logic        start,
   input  logic        abort,
+  input  logic        header,
   input  logic [5:0]  offset,
   input  logic [31:0] first_sample,
   input  logic [15:0] freq,
@@ -73,6 +74,7 @@ module back_end (
   logic [15:0]        cordic_angle_value;
   logic               loop_update;
   logic [15:0]        last_phase;
+  logic               header_busy;
 
   logic               store_write;
   logic               store_buffer;
@@ -93,10 +95,10 @@ module back_end (
   logic               bit_last;
   logic               bit_ready;
 
-  // Run the clock from start until the frame-end pulse and the last count have cleared
+  // Run the clock for the header angle, and from start until the frame-end pulse and the last count have cleared
   clock_gate u_clock_gate (
     .clk(clk),
-    .enable(start || busy || frame_end || transferred),
+    .enable(header || header_busy || start || busy || frame_end || transferred),
     .scan_en(scan_en),
     .gated_clk(gated_clk)
   );
@@ -107,7 +109,8 @@ module back_end (
       busy <= 1'b0;
       frame_end <= 1'b0;
     end else begin
-      frame_end <= last_transfer && !abort;
+      // Record every transfer of the last bit, also one that an abort meets at the port
+      frame_end <= last_transfer;
       if (start) begin
         busy <= 1'b1;
       end else if (abort || last_transfer) begin
@@ -145,6 +148,8 @@ module back_end (
     .rst_n(rst_n),
     .start(start),
     .stop(stop),
+    .header(header),
+    .header_busy(header_busy),
     .freq(freq),
     .header_cell(header_cell),
     .phase_start(phase_start),

@@ -301,6 +301,7 @@ module demod
   logic [31:0] be_first_sample;
   logic [15:0] be_freq;
   logic [31:0] be_header_cell;
+  logic        be_header;
   logic [23:0] be_phase_start;
   logic [7:0]  be_frame_blocks;
   logic [3:0]  be_kp;
@@ -356,6 +357,7 @@ module demod
     .be_first_sample(be_first_sample),
     .be_freq(be_freq),
     .be_header_cell(be_header_cell),
+    .be_header(be_header),
     .be_phase_start(be_phase_start),
     .be_frame_blocks(be_frame_blocks),
     .be_kp(be_kp),
@@ -388,6 +390,7 @@ module demod
     .scan_en(scan_en),
     .start(be_start),
     .abort(be_abort),
+    .header(be_header),
     .offset(be_offset),
     .first_sample(be_first_sample),
     .freq(be_freq),

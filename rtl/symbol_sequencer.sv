@@ -6,6 +6,8 @@ module symbol_sequencer
   input  logic               rst_n,
   input  logic               start,
   input  logic               stop,
+  input  logic               header,
+  output logic               header_busy,
   input  logic [15:0]        freq,
   input  logic [31:0]        header_cell,
   input  logic [23:0]        phase_start,
@@ -97,7 +99,7 @@ module symbol_sequencer
       write_start <= 1'b0;
       store_write <= 1'b0;
     end else if (start) begin
-      state <= HEADER;
+      state <= PAIR;
       rate <= freq;
       last_block <= frame_blocks;
       block <= '0;
@@ -105,6 +107,8 @@ module symbol_sequencer
       block_ready <= 1'b0;
       write_start <= 1'b0;
       store_write <= 1'b0;
+    end else if (header) begin
+      state <= HEADER;
     end else begin
       block_ready <= 1'b0;
       write_start <= 1'b0;
@@ -113,7 +117,7 @@ module symbol_sequencer
         HEADER: begin
           if (cordic_done) begin
             header_phase <= cordic_angle;
-            state <= PAIR;
+            state <= IDLE;
           end
         end
         PAIR: begin
@@ -180,14 +184,12 @@ module symbol_sequencer
     end
   end
 
-  // Start with the carrier's turn from the header's middle to symbol 990.5, add the header phase once its angle is
-  // known, then advance by 16 F + omega. The advance is made as each symbol enters the rotator, so the new omega of
-  // pilot block k first turns symbol 498 k + 19.
+  // Start with the carrier's turn from the header's middle to symbol 990.5 plus the header phase, then advance by
+  // 16 F + omega. The advance is made as each symbol enters the rotator, so the new omega of pilot block k first
+  // turns symbol 498 k + 19.
   always_ff @(posedge clk) begin
     if (start) begin
-      theta <= phase_start;
-    end else if (state == HEADER && cordic_done) begin
-      theta <= theta + {cordic_angle, 8'h00};
+      theta <= phase_start + {header_phase, 8'h00};
     end else if (pair_take) begin
       theta <= theta + (rate_wide <<< 4) + loop_freq;
     end
@@ -219,10 +221,11 @@ module symbol_sequencer
     end
   end
 
-  // Start the angle on the header cell at start and on each pilot sum
-  assign cordic_load = start || (state == ANGLE);
-  assign cordic_x = start ? signed'(header_cell[31:16]) : 16'(pilot_i);
-  assign cordic_y = start ? signed'(header_cell[15:0]) : 16'(pilot_q);
+  // Take the angle of the header cell before the frame starts, and of each pilot sum
+  assign header_busy = (state == HEADER);
+  assign cordic_load = header || (state == ANGLE);
+  assign cordic_x = header ? signed'(header_cell[31:16]) : 16'(pilot_i);
+  assign cordic_y = header ? signed'(header_cell[15:0]) : 16'(pilot_q);
   assign loop_update = (state == LOOP) && cordic_done;
 
 endmodule

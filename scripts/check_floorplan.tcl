@@ -192,11 +192,11 @@ if {$level eq "engine"} {
   set layers [lsort -unique [lmap name $order {lindex [dict get $pins $name] 2}]]
   verdict "pins on Metal2 and Metal4" [expr {$layers eq {Metal2 Metal4}}] $layers
 } else {
-  # AXI on the west part of the north edge, the west edge in two bands, soft bits on the east part of the south edge
+  # West edge in three bands, soft bits on the east part of the south edge
   set middle [expr {$die_height / 2}]
   set rules {
-    s_axi_* north west
-    irq north west
+    s_axi_* west north
+    irq west north
     clk west middle
     reg_phase west middle
     rst_n west middle
@@ -223,7 +223,6 @@ if {$level eq "engine"} {
       middle { set ok [expr {$ok && abs($y - $middle) < 50.0}] }
       south { set ok [expr {$ok && $y < $middle}] }
       east { set ok [expr {$ok && $x > $die_width / 2}] }
-      west { set ok [expr {$ok && $x < $die_width / 4}] }
     }
     if {!$ok} {
       lappend misplaced $name

@@ -157,8 +157,7 @@ if {!$wired} {
 
 # Check the pin order along each edge
 # The groups of each edge segment follow the floorplan table from south to north on the west edge and from west to
-# east on the north and south edges. AXI and irq stand on the north edge's west part since run demod-r23 (the
-# specification's edge table); this check still read them along the west edge until run demod-r24.
+# east on the south edge.
 set pins {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -168,7 +167,7 @@ foreach bterm [$block getBTerms] {
   dict set pins [$bterm getName] [list $x $y]
 }
 set segments {
-  "north, west part" x {s_axi_* irq}
+  "west, north half" y {s_axi_* irq}
   "west, middle" y {clk reg_phase rst_n reg_rst_n}
   "west, south half" y {sample_valid sample_i* sample_q* scan_en test_mode scan_in* scan_out*}
   "south, east part" x {soft_valid soft_ready soft_data* soft_last}
@@ -179,10 +178,23 @@ foreach {segment axis groups} $segments {
   set count 0
   foreach group $groups {
     set along {}
+    set off_edge 0
     dict for {name place} $pins {
       if {[string match $group $name]} {
         lappend along [lindex $place [expr {$axis eq "x" ? 0 : 1}]]
+        lassign $place x y
+        switch [lindex [split $segment ,] 0] {
+          west { set on_edge [expr {$x < 1.0}] }
+          south { set on_edge [expr {$y < 1.0}] }
+          default { set on_edge 0 }
+        }
+        if {!$on_edge} {
+          incr off_edge
+        }
       }
+    }
+    if {$off_edge} {
+      lappend problems "$off_edge of $group off the [lindex [split $segment ,] 0] edge"
     }
     if {![llength $along]} {
       lappend problems "no $group"

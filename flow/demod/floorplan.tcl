@@ -246,12 +246,10 @@ foreach row [$block getRows] {
 }
 
 # Pins
-# The west edge carries the clock and resets in its middle and the samples and scan in its south half. AXI4-Lite
-# and irq leave on the north edge between the sample SRAM and the north-west engine, above the register logic.
-# On the west edge's north half they stood behind the sample SRAM, which blocks every layer below TopMetal1: in
-# run demod-r23 the global router laid the AXI data and address nets straight across it (57 of the top's 169
-# overflow) or down the 40 um lane beside it. With the pins on the north edge, the same placement flow left an
-# overflow of 6 and setup at -0.25 ns against -1.30 ns at global route.
+# The west edge carries AXI4-Lite and irq in its north half, the clock and resets in its middle and the samples and
+# scan in its south half. The AXI pins stop short of the sample SRAM's south halo, because the SRAM blocks every
+# layer below TopMetal1 along the rest of that half: in run demod-r23, with the pins spread up to the north edge,
+# the global router laid the AXI nets across the SRAM (57 of the top's 169 overflow) or down the 40 um lane beside it.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -286,8 +284,8 @@ proc place_edge_pins {names layers edge start end} {
 
 set middle [expr {$die_height / 2}]
 set axi [port_names {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* irq}]
-set sample_east [expr {double([[[lindex $sample_sram 0] getBBox] xMax]) / $dbu}]
-place_edge_pins $axi {Metal2 Metal4} north [expr {$sample_east + $halo + 20.0}] [expr {$west_x - $halo - 20.0}]
+set sample_south [expr {double([[[lindex $sample_sram 0] getBBox] yMin]) / $dbu}]
+place_edge_pins $axi {Metal3 Metal5} west [expr {$middle + 30.0}] [expr {$sample_south - $halo - 5.0}]
 place_edge_pins [port_names {clk reg_phase rst_n reg_rst_n}] {Metal3 Metal5} west [expr {$middle - 20.0}] [expr {$middle + 20.0}]
 set front [port_names {sample_valid sample_i sample_q scan_en test_mode scan_in scan_out}]
 place_edge_pins $front {Metal3 Metal5} west $margin_y [expr {$middle - 40.0}]
