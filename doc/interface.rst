@@ -76,7 +76,7 @@ All outputs are driven from flip-flops. ``scan_en`` and ``test_mode`` must be he
 Clocks
 ------
 
-The register clock ``reg_clk`` is ``clk`` gated by ``reg_phase``. When ``reg_phase`` is high in a ``clk`` cycle, the next rising edge of ``clk`` is also a rising edge of ``reg_clk``. The chip's clock controller drives ``reg_phase`` high in every second cycle, so ``reg_clk`` runs at 57.6 MHz in phase with the fabric's clock whatever the resets do. The AXI4-Lite outputs change only at ``reg_clk`` edges, and the inputs are sampled only there. Every path between ``clk`` and ``reg_clk`` is synchronous.
+The register clock ``reg_clk`` is ``clk`` gated by ``reg_phase``. When ``reg_phase`` is high in a ``clk`` cycle, the next rising edge of ``clk`` is also a rising edge of ``reg_clk``. The chip's clock controller drives ``reg_phase`` high in every second cycle, so ``reg_clk`` runs at 57.6 MHz in phase with the fabric's clock whatever the resets do. The AXI4-Lite outputs change only at ``reg_clk`` edges, except that the register domain's reset clears them at the ``clk`` edge where it enters, and the inputs are sampled only there. Every path between ``clk`` and ``reg_clk`` is synchronous.
 
 Resets
 ------
@@ -106,7 +106,7 @@ While the core is in reset:
 - an AXI access to a core register or to the accumulator window completes with SLVERR and read data 0, including one that was in flight when the reset was asserted;
 - register-domain settings can still be read and written.
 
-The response decides the outcome. An access to a core resource whose response is given (``bvalid`` or ``rvalid`` rises) at a ``reg_clk`` edge at which the core is in reset gets SLVERR, and one whose response is given at a later edge gets OKAY. A response given at the edge where the core enters reset is still OKAY. Because the two resets are synchronized separately, the first access after ``rst_n`` rises may fall on either side.
+The response decides the outcome. An access to a core resource whose response is given (``bvalid`` or ``rvalid`` rises) at a ``reg_clk`` edge at which the core is in reset gets SLVERR, and one whose response is given at a later edge gets OKAY. A response given at the edge where the core enters reset is still OKAY. A response given at the edge where the core leaves reset is still SLVERR. Because the two resets are synchronized separately, the first access after ``rst_n`` rises may fall on either side.
 
 While the register domain is in reset, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low. A master that raises a valid in the first cycle after the reset ends is served normally once the synchronizer releases the register domain.
 
@@ -115,7 +115,7 @@ Samples
 
 Each strobe delivers one sample. Samples are numbered from 0, the first sample accepted after the core reset ends, and ``SAMPLE_COUNT`` gives the number accepted so far. The strobe must come exactly every 16 cycles, because the correlator's schedule is locked to it.
 
-A strobe fault is a strobe that comes any number of cycles other than 16 after the previous one, or a missing strobe (no strobe 16 cycles after the previous one, detected in the following cycle). A fault sets ``IRQ_STATUS.STROBE_FAULT``, increments ``FAULT_COUNT`` and ends a running attempt or frame (the core returns to idle). The check then waits for the next strobe and starts again from it. The sample of a faulty strobe is still accepted and counted. The first strobe after the core reset starts the check. A strobe 17 cycles after the previous one is therefore one fault, the missing strobe, and the late strobe starts the check again.
+A strobe fault is a strobe that comes any number of cycles other than 16 after the previous one, or a missing strobe (no strobe 16 cycles after the previous one, found at the edge where it was due, with the same delay as a strobe sampled at that edge). A fault sets ``IRQ_STATUS.STROBE_FAULT``, increments ``FAULT_COUNT`` and ends a running attempt or frame (the core returns to idle). The check then waits for the next strobe and starts again from it. The sample of a faulty strobe is still accepted and counted. The first strobe after the core reset starts the check. A strobe 17 cycles after the previous one is therefore one fault, the missing strobe, and the late strobe starts the check again.
 
 Acquisition
 -----------
@@ -161,7 +161,7 @@ A clamp sets the engine's bit in ``STATUS.SATURATED``. The largest |C| is 5793, 
 Short lists, merge and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the update in segment 30, the magnitude M = A_i^2 + A_q^2 (32 bits, unsigned) of each cell is ranked. Cells are ordered by M, larger first. Equal values are ordered by lower t, then lower h, then lower e. The four first cells form the list that ``CAND0`` to ``CAND3`` report, and the first is the best cell. The attempt locks when M of the best cell is at least ``THRESHOLD``. The end of the decision sets ``IRQ_STATUS.DONE``, and a lock also sets ``IRQ_STATUS.LOCK`` and ``STATUS.LOCKED``. Without lock the core returns to idle. With lock the block reads the best cell and its two neighbours in frequency, computes the header phase (``HEADER_PHASE``) and the residual frequency (``FREQ_OFFSET``), and then starts the back end on the frame that follows the header. The attempt runs until these reads have returned, so the accumulator window stays closed and a START is refused until then.
+After the update in segment 30, the magnitude M = A_i^2 + A_q^2 (32 bits, unsigned) of each cell is ranked. Cells are ordered by M, larger first. Equal values are ordered by lower t, then lower h, then lower e. The four first cells form the list that ``CAND0`` to ``CAND3`` report, and the first is the best cell. The attempt locks when M of the best cell is at least ``THRESHOLD``. The end of the decision sets ``IRQ_STATUS.DONE``, and a lock also sets ``IRQ_STATUS.LOCK`` and ``STATUS.LOCKED``. Without lock the core is idle from the edge that sets DONE, so a START written on DONE is accepted. With lock the block reads the best cell and its two neighbours in frequency, computes the header phase (``HEADER_PHASE``) and the residual frequency (``FREQ_OFFSET``), and then starts the back end on the frame that follows the header. Both registers hold this lock's values by the edge at which ``STATUS`` first shows tracking. An abort or strobe fault between the lock and the start of tracking can leave ``HEADER_PHASE`` and ``FREQ_OFFSET`` at the previous lock's values. The attempt runs until these reads have returned, so the accumulator window stays closed and a START is refused until then.
 
 Throughput
 ~~~~~~~~~~
@@ -214,7 +214,7 @@ For pilot block k, Z_k is the sum of w over its 18 symbols, and theta_k is the C
 - omega = omega + floor(e_k / 2^KI), 24 bits, wrapped;
 - psi_(k+1) = phi_k.
 
-KP and KI come from ``LOOP_GAIN``. The advance that follows despread symbol 498 k + 18, the first symbol of data block k, is the first to use the new omega, so symbols up to and including 498 k + 18 get their phase with the old one. ``LOOP_PHASE`` and ``LOOP_FREQ`` report the last phi and omega.
+KP and KI come from ``LOOP_GAIN``. The advance that follows despread symbol 498 k + 18, the first symbol of data block k, is the first to use the new omega, so symbols up to and including 498 k + 18 get their phase with the old one. ``LOOP_PHASE`` and ``LOOP_FREQ`` report the last phi and omega. From the start of tracking until pilot block 0 is estimated they read 0 and omega_0.
 
 CORDIC angle
 ~~~~~~~~~~~~
@@ -238,12 +238,12 @@ Soft bits leave in symbol order over ``soft_valid`` and ``soft_ready``. A transf
 Overflow
 ~~~~~~~~
 
-Data block k waits in symbol buffer k mod 2 until pilot block k+1 is estimated and is then sent. The decoder therefore has one period of slack. If data block k+2 must be written while bits of data block k are still unsent, those bits are lost: a transfer already offered on the port completes, the rest of block k is dropped, ``OVERFLOW_COUNT`` increments and ``IRQ_STATUS.OVERFLOW`` is set. The frame goes on with block k+1.
+Data block k waits in symbol buffer k mod 2 until pilot block k+1 is estimated and is then sent. The decoder therefore has one period of slack. If data block k+2 must be written before the last bit of data block k has been offered, the bits not yet offered are lost: a transfer already offered on the port completes, the rest of block k is dropped, ``OVERFLOW_COUNT`` increments and ``IRQ_STATUS.OVERFLOW`` is set. The frame goes on with block k+1.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned byte addresses. ``wstrb`` is ignored, and an address that is not word-aligned completes with SLVERR. Bits not listed read 0. Register-domain registers are served in every state. Core registers and the accumulator window complete with SLVERR and data 0 while the core is in reset. An address that is not listed completes with SLVERR and data 0. A write to a read-only register is ignored and completes with OKAY.
+Registers are 32 bits wide at word-aligned byte addresses. ``wstrb`` is ignored, and an address that is not word-aligned completes with SLVERR and read data 0, and a write to it changes nothing. Bits not listed read 0. Register-domain registers are served in every state. Core registers and the accumulator window complete with SLVERR and data 0 while the core is in reset. An address that is not listed completes with SLVERR and data 0. A write to a read-only register is ignored and completes with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ Registers are 32 bits wide at word-aligned byte addresses. ``wstrb`` is ignored,
      - 
      - Cell c = (address - 0x4000) / 4, see above
 
-The results (``BEST_*``, ``CANDk_*``, ``SEGMENT_SPAN``, ``START_SAMPLE``, ``STATUS.LOCKED`` and ``STATUS.SATURATED``) are cleared when an attempt starts and hold from its decision until the next start.
+The results (``BEST_*``, ``CANDk_*``, ``SEGMENT_SPAN``, ``START_SAMPLE``, ``STATUS.LOCKED`` and ``STATUS.SATURATED``) are cleared when an attempt starts and hold from its decision until the next start. ``BEST_*`` and ``CANDk_*`` are written during the decision (STATE 3) and are final when DONE is set. An abort or strobe fault before DONE can leave them partly written, valid bits included.
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
@@ -416,7 +416,7 @@ The slave serves one write and one read at a time, each independently. It raises
 Commands and interrupts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``CONTROL.START`` starts an attempt only in the idle state. Written while an attempt or a frame runs, or while the core is in reset, it completes with SLVERR and has no effect. ``CONTROL.ABORT`` ends an attempt or a frame and returns the core to idle, without setting ``DONE``. A write with both bits set is an abort and completes with OKAY. An abort leaves ``START_SAMPLE`` and ``SEGMENT_SPAN`` with the values of the partial attempt. If the register domain enters reset within one ``reg_clk`` cycle of the START handshake, the START may or may not act: the order is free. Each command acts exactly once, however the core and register clocks line up.
+``CONTROL.START`` starts an attempt only in the idle state. Written while an attempt or a frame runs, or while the core is in reset, it completes with SLVERR and has no effect. ``CONTROL.ABORT`` ends an attempt or a frame and returns the core to idle, without setting ``DONE``. A write with both bits set is an abort and completes with OKAY. An abort leaves ``START_SAMPLE`` and ``SEGMENT_SPAN`` with the values of the partial attempt. If the register domain enters reset within one ``reg_clk`` cycle of the START handshake, the START may or may not act: the order is free. If it acts, it copies either the settings written before it or their reset values. Each command acts exactly once, however the core and register clocks line up.
 
 An event sets its flag in ``IRQ_STATUS`` in the core domain, so a one-cycle event is never lost. Writing 1 to a flag clears it. An event in the same cycle as the clear wins. ``irq`` is high while any flag is set whose enable is set, one cycle after the flag or enable changes.
 
@@ -435,6 +435,8 @@ Contention
      - Both return the cell's value; a read never writes the cell
    * - Accumulator read within 11 cycles of the last engine request
      - Waits, then OKAY with the cell's value
+   * - Accumulator read still waiting out the 11 cycles when a START takes effect
+     - SLVERR, data 0
    * - Core register or window access during ``rst_n``
      - SLVERR, data 0, also for a read in flight when the reset is asserted
    * - ``START`` during an attempt, a frame or ``rst_n``
@@ -443,7 +445,7 @@ Contention
      - Abort
    * - Strobe fault during an attempt or a frame
      - The attempt or frame ends, ``STROBE_FAULT`` and ``FAULT_COUNT`` record it; results keep their previous values
-   * - Symbol buffer still sending block k when block k+2 must be written
+   * - Bits of block k not yet offered when block k+2 must be written
      - The rest of block k is dropped, ``OVERFLOW`` is flagged
    * - Interrupt event and its clear in the same cycle
      - The flag stays set

@@ -167,7 +167,7 @@ The rotator's 14 x 12 products and the 16 x 16 squares do not fit one cycle at t
 ECO margins
 ~~~~~~~~~~~
 
-The ECO on the routed top repairs hold in ``shift`` at fast and setup in ``func`` at slow, each to a fixed margin over the flow's own timing: 0.08 ns for hold (``route_eco_hold_margin``) and 0.1 ns for setup (``route_eco_setup_margin``). A margin has to cover the gap between what the repairing session reads when it ends and what sign-off then reads on the final database. That gap has two parts. One is the timing gap on a single database, where the flow and sign-off read the same extraction but load it differently. The other is the change that the later sessions make to repaired paths with their sizing, buffers and routes.
+The ECO on the routed top repairs hold in ``shift`` at fast and setup in ``func`` at slow, each to a fixed margin over the flow's own timing: 0.10 ns for hold (``route_eco_hold_margin``) and 0.1 ns for setup (``route_eco_setup_margin``). A margin has to cover the gap between what the repairing session reads when it ends and what sign-off then reads on the final database. That gap has two parts. One is the timing gap on a single database, where the flow and sign-off read the same extraction but load it differently. The other is the change that the later sessions make to repaired paths with their sizing, buffers and routes.
 
 The first table gives the flow's figure at the end of the session that last repaired each mode and corner, as the run records give it, against sign-off's figure on the final database. The gap is the flow's figure less sign-off's, so a positive gap is what a margin must cover. Demod-r13 and demod-r14 ran before the flow's extraction took sign-off's cut resistances and capacitance scale (demod-r15). Demod-r21 and demod-r22 kept the hold session of demod-r20's ECO, and their setup figures come from the budget stage. Demod-r19's ECO timed engine-f7's views and its sign-off engine-f8's, which differ in the fourth decimal.
 
@@ -375,7 +375,7 @@ The shift-mode gap on one database comes from the reference pin of the port dela
 
 Setup gives no gap to cover since demod-r15: on one database the flow reads sign-off's figure, and on demod-r11's database the extraction change alone closed a gap of +0.090 ns, the kind of gap that the present margin was set for (demod-r13). What the setup margin still covers is the repair's own estimate, in which its new nets have no wires. That estimate fell by 0.011 ns once routed in demod-r19's ECO, by 0.079 ns in demod-r18's final session (429 cells changed), and by 0.279 ns in demod-r20's ECO, where one new net was routed round bank 6, a detour that corridors and buffers must mend. So the setup margin stays at 0.1 ns, the largest fall outside a detour (0.079 ns) with 0.02 ns to spare.
 
-Hold in ``shift`` at fast gives the largest gap, +0.077 ns (demod-r13), with +0.074 and +0.076 ns in demod-r14 and demod-r19. On the four databases that could be timed again the part on one database was never positive, so that gap is the later sessions' change: in demod-r19 it lies on the input of the lockup latch ``scan_lockup_5_6``, a path without a port delay, which the flow and sign-off read alike on the final database (+0.004 ns). With an allowance of 0.02 ns, about a quarter of the largest gap, for changes that four ECOs may not show, the hold margin is 0.10 ns. The present 0.08 ns leaves 0.003 ns over the largest gap, and sign-off found +0.004 and +0.006 ns left (demod-r19, demod-r14).
+Hold in ``shift`` at fast gives the largest gap, +0.077 ns (demod-r13), with +0.074 and +0.076 ns in demod-r14 and demod-r19. On the four databases that could be timed again the part on one database was never positive, so that gap is the later sessions' change: in demod-r19 it lies on the input of the lockup latch ``scan_lockup_5_6``, a path without a port delay, which the flow and sign-off read alike on the final database (+0.004 ns). With an allowance of 0.02 ns, about a quarter of the largest gap, for changes that four ECOs may not show, the hold margin is 0.10 ns.
 
 Once the hold session reads the extraction first and times ``shift`` at fast alone, its gap on one database is 0.000 ns. The derived margin stays at 0.10 ns, because that part only ever made the flow pessimistic. Port paths then lose the extra margin that the early reference register gave them (up to 0.059 ns at fast and 0.085 ns at slow on demod-r20's and demod-r22's databases), so they are repaired to the margin and no further. A session that keeps both corners loaded adds 0.014 ns (demod-r18) to the allowance.
 
