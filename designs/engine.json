@@ -65,7 +65,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 18,
+    "seconds": 24,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

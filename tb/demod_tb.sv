@@ -14,6 +14,8 @@ module demod_tb;
   localparam int TRANSFER_LIMIT = 4000;
   localparam logic [15:0] ADDR_FREQ_OFFSET = 16'h0074;
   localparam int CORE_REGISTERS = 30;
+  // Edges from raising awvalid and wvalid, just after a reg_clk edge, to the handshake
+  localparam int WRITE_HANDSHAKE_EDGES = 4;
 
   // Block ports
   logic        clk;
@@ -168,6 +170,8 @@ module demod_tb;
   int      sink_pause_max;
   int      sink_pause_left;
   int      sink_last_parity;
+  bit      sink_hold_last;
+  longint  sink_release_cycle;
   int      soft_expected_total;
   int      soft_received;
   int      soft_value [MAX_SOFT];
@@ -510,6 +514,10 @@ module demod_tb;
     if (sink_last_parity >= 0 && soft_expected_total > 0 && soft_received == soft_expected_total - 1)
       if (ready && (edge_count + 1) % 2 != sink_last_parity)
         ready = 1'b0;
+
+    // Hold the last bit until the release cycle
+    if (sink_hold_last && soft_expected_total > 0 && soft_received == soft_expected_total - 1 && edge_count < sink_release_cycle)
+      ready = 1'b0;
     soft_ready = ready;
 
     // Pause now and then after a transfer, as a decoder would
@@ -556,6 +564,7 @@ module demod_tb;
   logic [31:0] write_data;
   int          write_response;
   longint      write_handshake;
+  longint      write_valid_edge;
   bit          read_request;
   logic [15:0] read_address;
   logic [31:0] read_data;
@@ -607,6 +616,7 @@ module demod_tb;
     s_axi_wstrb = 4'(next_random());
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
+    write_valid_edge = edge_count;
     address_done = 1'b0;
     data_done = 1'b0;
     address_edge = -1;
@@ -1480,6 +1490,8 @@ module demod_tb;
     soft_received = 0;
     soft_expected_total = 0;
     sink_last_parity = -1;
+    sink_hold_last = 1'b0;
+    sink_release_cycle = NEVER;
   endtask
 
   // Wait for the frame end and check every soft bit, soft_last and the loop
@@ -2405,6 +2417,156 @@ module demod_tb;
     check_decision(when);
   endtask
 
+  // End the frame while the sink holds its last bit, by an ABORT or by a missing strobe, and release the
+  // sink in cycle E + offset, where E is the edge of the ABORT handshake or the edge that missed its strobe.
+  // Returns the transfer edge of the last bit minus E, or NEVER when the bit was not transferred.
+  task automatic end_at_last_bit(string when, bit missing_strobe, int offset, int target, output longint transfer_offset);
+    int response;
+    int state;
+    int status;
+    int expected_flags;
+    longint soft_count_before;
+    longint end_edge;
+    longint predicted;
+    longint handshake;
+    longint limit_edge;
+    logic [31:0] data;
+    bit transferred;
+    string outcome;
+
+    transfer_offset = NEVER;
+    read_okay({when, ": SOFT_COUNT before the frame"}, ADDR_SOFT_COUNT, data);
+    soft_count_before = longint'(data);
+
+    // Lock a fresh copy of the case
+    reset_sink(0, 1);
+    sink_hold_last = 1'b1;
+    run_attempt(when, target, 1'b0);
+    if (!expect_locked || expect_soft_count != DATA_SYMBOLS) begin
+      fail($sformatf("%s: the reference gives locked %0d and %0d soft bits, expected a lock and one data block", when,
+                     expect_locked, expect_soft_count));
+      return;
+    end
+    soft_expected_total = expect_soft_count;
+
+    // Wait for the last bit on offer
+    limit_edge = edge_count + 60000;
+    do
+      @(negedge clk);
+    while (!(soft_valid && soft_received == soft_expected_total - 1) && edge_count < limit_edge);
+    if (!(soft_valid && soft_received == soft_expected_total - 1)) begin
+      fail($sformatf("%s: %0d soft bits arrived, and the last one was not offered", when, soft_received));
+      sink_hold_last = 1'b0;
+      return;
+    end
+    if (soft_last !== 1'b1)
+      fail($sformatf("%s: soft_last %b with the last soft bit on offer", when, soft_last));
+    soft_kill_window = 400;
+
+    if (missing_strobe) begin
+      // Leave out the next strobe, due 16 edges after this one
+      do
+        @(negedge clk);
+      while (last_strobe_edge != edge_count);
+      end_edge = next_strobe_edge;
+      if (end_edge != edge_count + 16)
+        fail($sformatf("%s: next strobe at edge %0d, expected %0d", when, end_edge, edge_count + 16));
+      next_strobe_edge = end_edge + 16;
+      sink_release_cycle = end_edge + offset;
+    end else begin
+      // Predict H once the valids are up, so that the sink can release before it
+      write_valid_edge = -1;
+      predicted = -1;
+      fork
+        axi_write(ADDR_CONTROL, 32'h2, response, handshake);
+        begin
+          wait (write_valid_edge >= 0);
+          predicted = write_valid_edge + WRITE_HANDSHAKE_EDGES;
+          sink_release_cycle = predicted + offset;
+        end
+      join
+      if (response != OKAY)
+        fail($sformatf("%s: ABORT answered %s", when, response_name(response)));
+      if (handshake != predicted)
+        fail($sformatf("%s: ABORT handshake at edge %0d, the sink was released for H at edge %0d", when, handshake, predicted));
+      end_edge = handshake;
+    end
+
+    // Let the release and the end settle
+    while (edge_count < end_edge + offset + 24)
+      @(negedge clk);
+    transferred = soft_received == soft_expected_total;
+    if (soft_received > soft_expected_total || soft_received < soft_expected_total - 1)
+      fail($sformatf("%s: %0d soft bits transferred, expected %0d or %0d", when, soft_received, soft_expected_total - 1, soft_expected_total));
+    if (transferred)
+      transfer_offset = soft_edge[soft_expected_total - 1] - end_edge;
+    if (transferred && transfer_offset != offset + 1)
+      fail($sformatf("%s: last bit transferred at edge %0d, but soft_ready rose only for edge %0d", when,
+                     soft_edge[soft_expected_total - 1], end_edge + offset + 1));
+    if (soft_valid !== 1'b0)
+      fail($sformatf("%s: soft_valid still high after the frame ended", when));
+    outcome = "not transferred";
+    if (transferred)
+      outcome = $sformatf("transferred at edge %0d, E + %0d", soft_edge[soft_expected_total - 1], transfer_offset);
+    note($sformatf("%s: E at edge %0d, sink released for edge %0d, last bit %s", when, end_edge, end_edge + offset + 1, outcome));
+
+    // FRAME_END exactly when the last bit went, SOFT_COUNT as seen at the port
+    expected_flags = (transferred ? 32'h10 : 32'h0) | (missing_strobe ? 32'h04 : 32'h0);
+    read_okay({when, ": IRQ_STATUS"}, ADDR_IRQ_STATUS, data);
+    if (int'(data) != expected_flags)
+      fail($sformatf("%s: last bit %s, IRQ_STATUS %h, expected %h", when, outcome, data, expected_flags));
+    read_okay({when, ": SOFT_COUNT"}, ADDR_SOFT_COUNT, data);
+    if (longint'(data) != soft_count_before + soft_received)
+      fail($sformatf("%s: last bit %s, SOFT_COUNT %0d, expected %0d before the frame plus %0d transferred", when, outcome,
+                     data, soft_count_before, soft_received));
+    read_state(state, status);
+    if (state != 0)
+      fail($sformatf("%s: last bit %s, STATUS.STATE %0d, expected idle", when, outcome, state));
+    expect_fault_count(when);
+    expect_soft_stream(when, 0, soft_received, 0);
+    for (int n = 0; n < soft_received && n < MAX_SOFT; n++)
+      if (soft_last_flag[n] != (n == soft_expected_total - 1))
+        fail($sformatf("%s: soft_last %b on soft bit %0d of %0d", when, soft_last_flag[n], n, soft_expected_total));
+    clear_irq(32'h14);
+    sink_hold_last = 1'b0;
+    sink_release_cycle = NEVER;
+  endtask
+
+  // Sweep the sink's release across the cycles where an ABORT or a missing strobe ends the frame
+  task automatic frame_end_sweep(bit missing_strobe);
+    string cause;
+    string when;
+    longint transfer_offset;
+    int late;
+    int kept;
+    cause = missing_strobe ? "missing strobe" : "ABORT";
+    note($sformatf("last soft bit against %s", missing_strobe ? "a missing strobe" : "an ABORT"));
+    begin_case("lock_clean", missing_strobe);
+    set_register(ADDR_FRAME_BLOCKS, 32'h1);
+    set_register(ADDR_IRQ_ENABLE, 32'h13);
+
+    // Lock the case at its own n0 first, then repeat its header and frame at each later n0
+    replay_from = case_n0;
+    replay_length = 2 * HEADER_SYMBOLS + 4 * (PERIOD_SYMBOLS + PILOT_SYMBOLS) + 2 * OFFSETS;
+    late = 0;
+    kept = 0;
+    for (int offset = -1; offset <= 4; offset++) begin
+      when = $sformatf("%s, sink released in cycle E %s %0d", cause, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      end_at_last_bit(when, missing_strobe, offset, offset < 0 ? case_n0 : -1, transfer_offset);
+      if (transfer_offset == 2 || transfer_offset == 3)
+        late++;
+      if (transfer_offset == NEVER)
+        kept++;
+    end
+    replay_from = -1;
+
+    // Keep the sweep meaningful
+    if (late == 0)
+      fail($sformatf("%s sweep: no placement transferred the last bit at E + 2 or E + 3", cause));
+    if (kept == 0)
+      fail($sformatf("%s sweep: every placement transferred the last bit", cause));
+  endtask
+
   task automatic test_faults();
     int n0;
     logic [31:0] data;
@@ -2557,6 +2719,10 @@ module demod_tb;
     run_attempt("equal magnitudes", -1, 1'b0);
     rank_placed_headers();
     expect_fault_count("end of the fault checks");
+
+    // Frame end around the last soft bit
+    frame_end_sweep(1'b0);
+    frame_end_sweep(1'b1);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2880,6 +3046,123 @@ module demod_tb;
     // frame runs with KP 5, a shift that no case uses.
     lock_at_grid_edge(0, 32'h1500, 32'h25, 1'b1);
     lock_at_grid_edge(63, 32'h1B00, 32'h10, 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Header phase at the first STATUS that shows tracking
+  //--------------------------------------------------------------------------
+
+  // Place a case's samples from its n0 on at the given sample number
+  task automatic place_case_at(int target);
+    for (int n = 0; n < case_sample_count - case_n0 && target + n < STREAM_LENGTH; n++) begin
+      stream_i[target + n] = case_i[case_n0 + n];
+      stream_q[target + n] = case_q[case_n0 + n];
+    end
+  endtask
+
+  // Lock a case without a core reset, so that HEADER_PHASE still holds the previous lock's Phi, and read
+  // STATUS back to back from DONE. At the first read that shows tracking, end the frame by ending (0 none,
+  // 1 ABORT, 2 a missing strobe), then read HEADER_PHASE and FREQ_OFFSET.
+  task automatic phase_at_tracking(string name, int ending);
+    string when;
+    string action;
+    int n0;
+    int target;
+    int reads;
+    int state;
+    int response;
+    int latency;
+    int faults_before;
+    int expected_flags;
+    longint valid_edge;
+    longint handshake;
+    logic [31:0] data;
+    logic [31:0] phase;
+    logic [31:0] offset;
+    logic [31:0] previous_phase;
+    logic [31:0] previous_offset;
+
+    action = ending == 1 ? "ABORT" : (ending == 2 ? "missing strobe" : "no end");
+    when = $sformatf("header phase at tracking, %s, %s", name, action);
+    load_case(name);
+    program_case_settings();
+    set_register(ADDR_IRQ_ENABLE, 32'h13);
+    read_okay({when, ": HEADER_PHASE before the attempt"}, ADDR_HEADER_PHASE, previous_phase);
+    read_okay({when, ": FREQ_OFFSET before the attempt"}, ADDR_FREQ_OFFSET, previous_offset);
+    target = samples_accepted + 8;
+    place_case_at(target);
+    reset_sink(0, 1);
+    start_attempt(when, target, n0);
+    predict_attempt(n0, shadow_freq_base, shadow_freq_step, shadow_threshold, shadow_frame_blocks, shadow_loop_gain);
+    if (!expect_locked)
+      fail($sformatf("%s: the reference does not lock", when));
+    if (32'(expect_header_phase) == previous_phase)
+      fail($sformatf("%s: Phi %h equals the HEADER_PHASE before the attempt, so a stale value would pass", when, expect_header_phase));
+
+    // Poll STATUS from DONE until it shows tracking
+    wait_irq({when, ": DONE"}, 40000);
+    prompt_master = 1'b1;
+    reads = 0;
+    do begin
+      axi_read(ADDR_STATUS, data, response, latency, valid_edge);
+      state = int'(data[2:0]);
+      reads++;
+    end while (response == OKAY && state == int'(STATE_DECIDE) && reads < 200);
+    if (state != int'(STATE_TRACK)) begin
+      fail($sformatf("%s: STATUS %h (%s) after %0d reads from DONE, expected tracking", when, data, response_name(response), reads));
+      prompt_master = 1'b0;
+      return;
+    end
+
+    // End the frame at once
+    soft_kill_window = 400;
+    if (ending == 1) begin
+      axi_write(ADDR_CONTROL, 32'h2, response, handshake);
+      if (response != OKAY)
+        fail($sformatf("%s: ABORT answered %s", when, response_name(response)));
+    end else if (ending == 2) begin
+      // The sample source may already have decided the next edge at this falling edge; either way one strobe is left out
+      faults_before = faults_expected;
+      next_strobe_edge += 16;
+      wait (faults_expected > faults_before);
+      clk_cycles(4);
+    end
+
+    // Read both results at once
+    read_okay({when, ": HEADER_PHASE"}, ADDR_HEADER_PHASE, phase);
+    read_okay({when, ": FREQ_OFFSET"}, ADDR_FREQ_OFFSET, offset);
+    prompt_master = 1'b0;
+    note($sformatf("%s: STATUS first showed tracking at edge %0d, %0d reads after DONE; HEADER_PHASE %h FREQ_OFFSET %0d at edge %0d",
+                   when, valid_edge, reads, phase, $signed(offset), edge_count));
+    if (phase !== 32'(expect_header_phase))
+      fail($sformatf("%s: HEADER_PHASE %h after STATUS showed tracking at edge %0d, expected %h (%h before the attempt)", when,
+                     phase, valid_edge, expect_header_phase, previous_phase));
+    if (offset !== 32'(expect_freq_offset))
+      fail($sformatf("%s: FREQ_OFFSET %h after STATUS showed tracking at edge %0d, expected %h (%h before the attempt)", when,
+                     offset, valid_edge, 32'(expect_freq_offset), previous_offset));
+
+    // Idle after an end, with the lock's flags and results kept
+    if (ending != 0) begin
+      clk_cycles(8);
+      expect_state({when, ": after the end"}, 0);
+      expect_fault_count(when);
+    end
+    expected_flags = ending == 2 ? 32'h07 : 32'h03;
+    expect_irq_flags({when, ": flags"}, expected_flags);
+    clear_irq(expected_flags);
+    check_results(when);
+    if (ending == 0)
+      abort_frame(when);
+    expect_read({when, ": HEADER_PHASE at the end"}, ADDR_HEADER_PHASE, 32'(expect_header_phase));
+    expect_read({when, ": FREQ_OFFSET at the end"}, ADDR_FREQ_OFFSET, 32'(expect_freq_offset));
+  endtask
+
+  // Use three cases with three Phi, so that an end that kept a stale value cannot hide the next one
+  task automatic test_phase_at_tracking();
+    begin_case("full_scale_45deg", 1);
+    phase_at_tracking("lock_clean", 0);
+    phase_at_tracking("full_scale_45deg", 1);
+    phase_at_tracking("residual_freq", 2);
   endtask
 
   //--------------------------------------------------------------------------
@@ -3332,6 +3615,9 @@ module demod_tb;
     sink_pause_max = 1;
     sink_pause_left = 0;
     sink_last_parity = -1;
+    sink_hold_last = 1'b0;
+    sink_release_cycle = NEVER;
+    write_valid_edge = -1;
     soft_expected_total = 0;
     soft_received = 0;
     soft_valid_before = 1'b0;
@@ -3380,6 +3666,7 @@ module demod_tb;
       "back_end": begin
         test_back_end_start();
         test_residual_estimate();
+        test_phase_at_tracking();
       end
       "readout": test_readout();
       "reset_attempt": test_reset_attempt();
@@ -3418,9 +3705,9 @@ module demod_tb;
       "full_scale": limit = 320000;
       "latency", "residual", "workload": limit = 220000;
       "overflow": limit = 260000;
-      "faults": limit = 380000;
+      "faults": limit = 1650000;
       "reset_attempt": limit = 120000;
-      "back_end": limit = 720000;
+      "back_end": limit = 910000;
       "readout": limit = 240000;
       default: limit = 140000;
     endcase
