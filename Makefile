@@ -34,10 +34,11 @@ scan_stitch_inputs = flow/scan_stitch.tcl $(openroad_settings)
 cts_inputs = flow/cts.tcl $(openroad_settings) constraints/$*_func.sdc
 scan_repair_inputs = flow/scan_repair.tcl $(openroad_settings) constraints/$*_shift.sdc
 global_route_inputs = flow/global_route.tcl $(openroad_settings) constraints/$*_func.sdc
-detail_route_inputs = flow/detail_route.tcl $(openroad_settings) constraints/$*_func.sdc
-route_repair_inputs = flow/route_repair.tcl $(openroad_settings) constraints/$*_func.sdc
+detail_route_inputs = flow/detail_route.tcl $(openroad_settings) constraints/$*_func.sdc scripts/antenna_predict.py
+route_repair_inputs = flow/route_repair.tcl $(openroad_settings) constraints/$*_func.sdc scripts/antenna_predict.py
 route_fix_inputs = flow/route_fix.tcl $(openroad_settings)
-budget_repair_inputs = flow/budget_repair.tcl flow/route_repair.tcl $(openroad_settings) constraints/$*_func.sdc
+budget_repair_inputs = flow/budget_repair.tcl flow/route_repair.tcl $(openroad_settings) constraints/$*_func.sdc \
+  scripts/antenna_predict.py
 views_inputs = flow/views.tcl $(openroad_settings) constraints/$*_func.sdc
 
 # The top is floorplanned around the engine's views and cell area

@@ -471,8 +471,10 @@ if {[info exists balance_sram_clocks] && $balance_sram_clocks} {
 # against the top's registers that exchange data with the engine. On the tree of run demod-r22, on placement
 # estimates, the registers that talk to engine 1 took their clock 0.230 ns after engine 1's registers at slow and
 # 0.109 ns at fast. Each engine whose partners arrive later than the limit at slow, and later at fast too, gets a
-# buffer on its clk pin, one at a time, while that brings the means closer at both corners.
-proc engine_clock_offsets {name} {
+# buffer on its clk pin, one at a time, while that brings down the worst of its offsets at both corners and the
+# spread of the four clk pins' arrivals at slow. In run demod-r24 three buffers on engine 1 met its partners but left
+# its clk pin 0.322 ns after the earliest engine's at slow after routing, over the 0.3 ns that the pins may differ.
+proc engine_partner_offsets {name} {
   set offsets {}
   foreach corner {slow fast} {
     lassign [dict get [engine_partners $corner $name] $name] mean partner_mean count
@@ -480,12 +482,18 @@ proc engine_clock_offsets {name} {
   }
   return $offsets
 }
+proc engine_clock_error {offsets} {
+  set means [lmap {engine entry} [engines slow] {lindex $entry 0}]
+  set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+  return [tcl::mathfunc::max $spread {*}[lmap value $offsets {expr {abs($value)}}]]
+}
 proc balance_engine_clocks {limit buffer} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set lines {}
   foreach name [dict keys [engines slow]] {
-    set offsets [engine_clock_offsets $name]
-    set before $offsets
+    set offsets [engine_partner_offsets $name]
+    set error [engine_clock_error $offsets]
+    set before [concat $offsets $error]
     set added 0
     while {$added < 4 && [lindex $offsets 0] > $limit && [lindex $offsets 1] > 0} {
       set clock_pin [get_pins [literal $name]/clk]
@@ -495,24 +503,25 @@ proc balance_engine_clocks {limit buffer} {
       set net [[sta::sta_to_db_pin $clock_pin] getNet]
       $net setSigType CLOCK
       estimate_parasitics -placement
-      set after [engine_clock_offsets $name]
-      if {[tcl::mathfunc::max {*}[lmap value $after {expr {abs($value)}}]] >= \
-          [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]} {
+      set after [engine_partner_offsets $name]
+      set error_after [engine_clock_error $after]
+      if {$error_after >= $error} {
         set iterm [sta::sta_to_db_pin $clock_pin]
-        set buffer [driver_of $iterm]
+        set added_buffer [driver_of $iterm]
         set output [$iterm getNet]
         $iterm disconnect
-        $iterm connect [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
+        $iterm connect [[$added_buffer findITerm A] getNet]
+        odb::dbInst_destroy $added_buffer
         odb::dbNet_destroy $output
         estimate_parasitics -placement
         break
       }
       set offsets $after
+      set error $error_after
       incr added
     }
-    lappend lines [format "%s %d buffers, partners %+.3f / %+.3f ns at slow / fast, then %+.3f / %+.3f" $name $added \
-      {*}$before {*}$offsets]
+    lappend lines [format "%s %d buffers, partners %+.3f / %+.3f ns at slow / fast, worst with the clk-pin spread %.3f, then %+.3f / %+.3f and %.3f" \
+      $name $added {*}$before {*}$offsets $error]
   }
   progress "engine clk pins: [join $lines {; }]"
 }

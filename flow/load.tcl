@@ -776,7 +776,7 @@ proc add_gate_diodes {iterms} {
 # Repair the antenna rules on the routed wires, in at most three rounds
 # Each round repairs what the router's own check finds, whose rules count a driver's diffusion wherever it joins
 # the net, routes again, and then gives a diode to each gate that the prediction of the strict reading puts at or
-# over the level's limit (antenna_predict_limit): the SRAM inputs and the gates on nets that no cell drives.
+# over the level's limit (antenna_predict_limit).
 proc repair_routed_antennas {report route_args repair_args} {
   for {set round 1} {$round <= 3} {incr round} {
     set changed 0

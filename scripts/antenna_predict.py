@@ -5,13 +5,13 @@
 # own layer up, the metal that the gate reaches through that layer and below, and sets a stage to zero only once a
 # diffusion of over 0.16 um2 (a driver, a tie or a diode) is reached. The LEFs give each input's gate area and the
 # layer where the gate joins the pin, and the SRAM kit's LEF the macro's own cumulative ratio (ANTENNAMAXAREACAR).
-# A route that climbs to Metal4 or Metal5 at its driver and comes down in stages to an SRAM input, or a port's net,
-# which has no driver in the block, leaves the gates with all the lower metal before a diffusion joins. The
-# router's own repair counts a driver's diffusion wherever it joins, so it sees neither. This script predicts the
-# strict reading of every gate on the nets into SRAM inputs and on the nets that no cell drives, and lists those
+# A route that climbs to Metal4 or Metal5 at its driver and comes down in stages to a gate leaves the gate with all
+# the lower metal before a diffusion joins. The router's own repair counts a driver's diffusion wherever it joins,
+# so it does not see this. This script predicts the strict reading of every gate of every routed net and lists those
 # at or over a limit. On run demod-r22's final DEF it gave the three SRAM pins that the deck flags within 1.2 of
 # the deck's figures (268.6 against 267.4, 221.6 against 220.95, 205.9 against 205.2), and four unflagged ones
-# within 2.4 (the prediction runs high); on a reroute of it, a port's input buffer at 234.3 against 233.8.
+# within 2.4 (the prediction runs high); on a reroute of it, a port's input buffer at 234.3 against 233.8. Run
+# demod-r24's deck reading flagged five gates on nets that standard cells drive, which the script did not read then.
 
 import argparse
 import re
@@ -143,25 +143,41 @@ def route_shapes(block, units):
     return shapes, vias
 
 
-def reached(shapes, vias, start_rects, top):
-    """Indices of the shapes that the start rectangles reach through layers up to top"""
-    candidates = [index for index, shape in enumerate(shapes) if shape[0] <= top]
-    found = {index for index in candidates if any(touch(shapes[index], rect) for rect in start_rects)}
-    front = list(found)
-    while front:
-        a = shapes[front.pop()]
-        for index in candidates:
-            if index in found:
-                continue
-            b = shapes[index]
-            joined = touch(a, b)
-            if not joined and abs(a[0] - b[0]) == 1:
-                lower = min(a[0], b[0])
-                joined = any(via[0] == lower and inside(via[1:], a) and inside(via[1:], b) for via in vias)
-            if joined:
-                found.add(index)
-                front.append(index)
-    return found
+def connections(shapes, vias):
+    """Pairs of shapes that touch on one layer or meet at a via between two layers"""
+    by_layer = {}
+    for index, shape in enumerate(shapes):
+        by_layer.setdefault(shape[0], []).append(index)
+    pairs = []
+    for members in by_layer.values():
+        members.sort(key=lambda index: shapes[index][1])
+        for position, a in enumerate(members):
+            for b in members[position + 1:]:
+                if shapes[b][1] > shapes[a][3]:
+                    break
+                if touch(shapes[a], shapes[b]):
+                    pairs.append((a, b))
+    for lower, x, y in vias:
+        below = [index for index in by_layer.get(lower, []) if inside((x, y), shapes[index])]
+        above = [index for index in by_layer.get(lower + 1, []) if inside((x, y), shapes[index])]
+        pairs.extend((a, b) for a in below for b in above)
+    return pairs
+
+
+def labels_up_to(shapes, pairs, top):
+    """Component label of each shape on layers up to top, joined only through such layers"""
+    parent = list(range(len(shapes)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for a, b in pairs:
+        if shapes[a][0] <= top and shapes[b][0] <= top:
+            parent[root(a)] = root(b)
+    return [root(index) if shape[0] <= top else None for index, shape in enumerate(shapes)]
 
 
 def main():
@@ -200,10 +216,9 @@ def main():
             continue
         protectors = [(inst, pin) for inst, pin in pins if macros[components[inst][0]]["pins"][pin]["direction"] == "OUTPUT"
                       or components[inst][0].startswith("sg13g2_antenna")]
-        has_sram = any(components[inst][0].startswith("RM_IHPSG13_") for inst, pin in gate_pins)
-        if not has_sram and protectors:
-            continue
         shapes, vias = route_shapes(block, units)
+        if not shapes:
+            continue
         protector_rects = [place_rect(components[inst], macros, rect) for inst, pin in protectors
                            for rect in macros[components[inst][0]]["pins"][pin]["rects"]]
         gates = []
@@ -211,22 +226,31 @@ def main():
             figures = macros[components[inst][0]]["pins"][pin]
             rects = [place_rect(components[inst], macros, rect) for rect in figures["rects"]]
             gates.append((inst, pin, figures, rects))
-        for inst, pin, figures, pin_rects in gates:
+
+        # Shapes that join a protector, and the gates whose pins each shape touches
+        protected = [any(touch(shape, rect) for rect in protector_rects) for shape in shapes]
+        touched = [[number for number, gate in enumerate(gates) if any(touch(shape, rect) for rect in gate[3])]
+                   for shape in shapes]
+        pairs = connections(shapes, vias)
+        labels = [labels_up_to(shapes, pairs, top) for top in range(1, len(LAYERS) + 1)]
+
+        for number, (inst, pin, figures, pin_rects) in enumerate(gates):
             inputs += 1
             gate, gate_layer = figures["gate"]
             ratio = figures["car"]
             join = None
-            for top in range(1, len(LAYERS) + 1):
-                found = reached(shapes, vias, pin_rects, top)
-                if top < gate_layer:
-                    continue
-                if any(touch(shapes[index], rect) for index in found for rect in protector_rects):
+            for top in range(gate_layer, len(LAYERS) + 1):
+                label = labels[top - 1]
+                reach = {label[index] for index in range(len(shapes)) if label[index] is not None and number in touched[index]}
+                found = [index for index in range(len(shapes)) if label[index] in reach]
+                if any(protected[index] for index in found):
                     join = top
                     break
                 # Every gate that the same metal reaches shares it
-                area = sum(other[2]["gate"][0] for other in gates if other[2]["gate"][1] <= top
-                           and any(touch(shapes[index], rect) for index in found for rect in other[3]))
-                metal = sum((s[3] - s[1]) * (s[4] - s[2]) for s in (shapes[index] for index in found) if s[0] == top)
+                sharing = {other for index in found for other in touched[index] if gates[other][2]["gate"][1] <= top}
+                area = sum(gates[other][2]["gate"][0] for other in sharing)
+                metal = sum((shapes[index][3] - shapes[index][1]) * (shapes[index][4] - shapes[index][2])
+                            for index in found if shapes[index][0] == top)
                 ratio += metal / max(area, gate)
             if ratio >= args.limit:
                 over.append((ratio, match.group(1), inst, pin, LAYERS[join - 1] if join else "none"))

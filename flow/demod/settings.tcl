@@ -56,7 +56,7 @@ set detail_route_iterations 30
 
 # Diodes for the gates that the strict antenna reading would flag (repair_routed_antennas in flow/load.tcl)
 # The prediction ran up to 2.4 high on demod-r22's final DEF against the deck's limit of 200, and pins at 195.5
-# passed, so gates from 150 up get a diode: 14 SRAM inputs on that DEF.
+# passed, so gates from 150 up get a diode.
 set antenna_predict_limit 150
 
 # Placement estimates, scaled to the extracted routes
