@@ -107,13 +107,16 @@ module symbol_sequencer
       block_ready <= 1'b0;
       write_start <= 1'b0;
       store_write <= 1'b0;
-    end else if (header) begin
-      state <= HEADER;
     end else begin
       block_ready <= 1'b0;
       write_start <= 1'b0;
       store_write <= 1'b0;
       case (state)
+        IDLE: begin
+          if (header) begin
+            state <= HEADER;
+          end
+        end
         HEADER: begin
           if (cordic_done) begin
             header_phase <= cordic_angle;

@@ -168,11 +168,12 @@ set engines_east [expr {$west_x + 2 * $engine_width + $engine_space}]
 
 # Sample SRAM
 # In the north-west corner, west of the north engines, turned R90 so that its pins face east toward the correlator.
-# The west column beside the bank rows then stays free for the wires between the north and south halves. A lane of
-# 40 um between it and the west edge carries the register pins behind it past it.
-set sample_lane 40.0
+# The west column beside the bank rows then stays free for the wires between the north and south halves. It stands
+# at the core's west edge: a lane beside it is reached only across the SRAM, and with the AXI pins below the SRAM
+# the global router sent wires between the halves down the 40 um lane of the earlier floorplan and over the SRAM
+# (an overflow of 358 at global route, against 52 without the lane).
 set sample_y [expr {floor(($die_height - $margin_y - $sample_length) / $row_height) * $row_height}]
-place_fixed [lindex $sample_sram 0] [expr {$margin_x + $sample_lane}] $sample_y R90
+place_fixed [lindex $sample_sram 0] $margin_x $sample_y R90
 
 # Symbol buffers
 # In the south-east under the keep-out, next to the soft-bit pins, one above the other with their pins facing each
