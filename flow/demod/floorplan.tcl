@@ -168,12 +168,11 @@ set engines_east [expr {$west_x + 2 * $engine_width + $engine_space}]
 
 # Sample SRAM
 # In the north-west corner, west of the north engines, turned R90 so that its pins face east toward the correlator.
-# The west column beside the bank rows then stays free for the wires between the north and south halves. It stands
-# at the core's west edge: a lane beside it is reached only across the SRAM, and with the AXI pins below the SRAM
-# the global router sent wires between the halves down the 40 um lane of the earlier floorplan and over the SRAM
-# (an overflow of 358 at global route, against 52 without the lane).
+# The west column beside the bank rows then stays free for the wires between the north and south halves. A lane of
+# 40 um between it and the west edge is left for pins on the edge behind it.
+set sample_lane 40.0
 set sample_y [expr {floor(($die_height - $margin_y - $sample_length) / $row_height) * $row_height}]
-place_fixed [lindex $sample_sram 0] $margin_x $sample_y R90
+place_fixed [lindex $sample_sram 0] [expr {$margin_x + $sample_lane}] $sample_y R90
 
 # Symbol buffers
 # In the south-east under the keep-out, next to the soft-bit pins, one above the other with their pins facing each
@@ -247,10 +246,13 @@ foreach row [$block getRows] {
 }
 
 # Pins
-# The west edge carries AXI4-Lite and irq in its north half, the clock and resets in its middle and the samples and
-# scan in its south half. The AXI pins stop short of the sample SRAM's south halo, because the SRAM blocks every
-# layer below TopMetal1 along the rest of that half: in run demod-r23, with the pins spread up to the north edge,
-# the global router laid the AXI nets across the SRAM (57 of the top's 169 overflow) or down the 40 um lane beside it.
+# The west edge carries the clock and resets in its middle and the samples and scan in its south half. AXI4-Lite
+# and irq leave on the north edge between the sample SRAM and the north-west engine, above the register logic,
+# which departs from the floorplan requirement (signoff/pending, pin_edges). On the west edge they must stand below
+# the sample SRAM, which blocks every layer below TopMetal1 along the rest of its north half, and there their wires
+# and the register logic fill the passage between the SRAM and bank 0 that the wires between the halves need. Runs
+# demod-r25 and demod-r26 overflowed by 358 and 247 at global route with setup at -3.89 and -3.63 ns, and a probe
+# without the lane by 52 at -2.59 ns, against 7 at -0.83 ns with the pins here (a probe on demod-r26's netlist).
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -285,8 +287,8 @@ proc place_edge_pins {names layers edge start end} {
 
 set middle [expr {$die_height / 2}]
 set axi [port_names {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* irq}]
-set sample_south [expr {double([[[lindex $sample_sram 0] getBBox] yMin]) / $dbu}]
-place_edge_pins $axi {Metal3 Metal5} west [expr {$middle + 30.0}] [expr {$sample_south - $halo - 5.0}]
+set sample_east [expr {double([[[lindex $sample_sram 0] getBBox] xMax]) / $dbu}]
+place_edge_pins $axi {Metal2 Metal4} north [expr {$sample_east + $halo + 20.0}] [expr {$west_x - $halo - 20.0}]
 place_edge_pins [port_names {clk reg_phase rst_n reg_rst_n}] {Metal3 Metal5} west [expr {$middle - 20.0}] [expr {$middle + 20.0}]
 set front [port_names {sample_valid sample_i sample_q scan_en test_mode scan_in scan_out}]
 place_edge_pins $front {Metal3 Metal5} west $margin_y [expr {$middle - 40.0}]
