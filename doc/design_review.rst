@@ -150,7 +150,7 @@ The plan was reviewed against the targets before design work began, by reading i
      - Demod-r22's global route left an overflow of 199, which the detailed router cleared. On the same flow in run demod-r23, 57 of 169 lay over the sample SRAM, where the AXI nets from pins behind it crossed, and 72 in the channel at the gap mouths.
      - moderate
      - The AXI pins moved to the north edge above the register logic, Metal5 keeps all its tracks, and the global router runs 30 congestion iterations.
-     - Probes of run demod-r23 from the floorplan: overflow 6 at 15 iterations, none at 30, setup -0.62 ns at global route against -1.30 ns. The detailed routes of demod-r23 and demod-r24 start from no overflow.
+     - Probes of run demod-r23 from the floorplan: overflow 6 at 15 iterations, none at 30, setup -0.62 ns at global route against -1.30 ns. The detailed routes of demod-r23 and demod-r24 start from no overflow. The north edge departs from the floorplan requirement, listed in ``signoff/pending`` (``pin_edges``): with the pins on the west edge below the sample SRAM, runs demod-r25 and demod-r26 overflowed by 358 and 247 at global route, with setup at -3.891 and -3.633 ns, and a third arrangement, with no cells in the west column below the SRAM, by 621 at -2.444 ns (runs/demod-r25.rst).
    * - R24
      - The engine's layout is not repeatable
      - Rebuilds of the engine from the same inputs gave one of two layouts, which differ in their antenna diodes (run engine-f4).
@@ -181,3 +181,15 @@ The plan was reviewed against the targets before design work began, by reading i
      - minor
      - The instance part of the name stays escaped and the port part is tried as written; a name that still matches nothing stops the session.
      - Probe on demod-r24's repair-stage database: a bus bit, a macro pin, a flop pin and an output port found, an unknown name refused; the second invocation of demod-r24 ran the ECO to its end.
+   * - R29
+     - The frame's last soft bit leaves without FRAME_END
+     - The decoder holds ``soft_ready`` low on the last bit of a frame, and an ABORT (handshake at edge E) or a missing strobe (due at edge E) ends the frame. The bit stays on offer up to edge E+3, so a transfer at E+2 or E+3 reached the decoder and ``SOFT_COUNT``, but ``IRQ_STATUS.FRAME_END`` stayed clear.
+     - moderate
+     - The back end's ``frame_end`` follows every transfer of the last bit, and ``acq_control`` sets the flag from it in any state (commit 1f6ab0b).
+     - Bench run ``faults``: the sink releases the last bit in each cycle from E-1 to E+4 after an ABORT and after a missing strobe; four placements failed before 1f6ab0b, and all twelve pass since (transfers at E+0 to E+3 set the flag, none at E+4 or E+5).
+   * - R30
+     - HEADER_PHASE is written after tracking starts
+     - With lock, ``HEADER_PHASE`` still read the previous lock's Phi for about 40 cycles after ``STATUS`` first showed tracking, because the back end took the header angle only after its start, and an ABORT or strobe fault in those cycles kept the old value for good.
+     - moderate
+     - The back end's CORDIC takes the header cell's angle while the neighbours are read, and the NCO starts at the estimate's phase plus that angle (commit 1f6ab0b).
+     - Bench run ``back_end``: three locks with three Phi, each read at the first ``STATUS`` that shows tracking, once with an ABORT and once with a missing strobe at that point; seven reads failed before 1f6ab0b, and all pass since.

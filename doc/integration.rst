@@ -56,7 +56,7 @@ The block has 165 signal pins, 39 on the west edge, 115 on the north edge and 11
      - x = 2187.84 to 2424.48
      - Metal2, Metal4
 
-West pins are counted from south to north, and north and south pins from west to east. The spans are those of run demod-r24's final database; run demod-r23's floorplan first which moved the AXI pins from the west edge's north half, behind the sample SRAM, to the north edge above the register logic (the specification's floorplan gives the reason). ``make handoff`` writes every pin's edge, index, layer and centre from the final database to ``demod_pin_order.csv``, and the engine's to ``engine_pin_order.csv``. Take the positions from the files that it writes. The soft-bit pins lie between the south engines and the symbol buffers, so their span follows the engines' width.
+West pins are counted from south to north, and north and south pins from west to east. The spans are those of run demod-r24's final database; since run demod-r23 the AXI pins stand on the north edge above the register logic instead of on the west edge that the requirement gives, because in front of the west edge's north half the sample SRAM blocks every layer below TopMetal1 and below it the pins congest the passage to the west column (the specification's floorplan gives the figures). The departure is listed in ``signoff/pending``. ``make handoff`` writes every pin's edge, index, layer and centre from the final database to ``demod_pin_order.csv``, and the engine's to ``engine_pin_order.csv``. Take the positions from the files that it writes. The soft-bit pins lie between the south engines and the symbol buffers, so their span follows the engines' width.
 
 The ports, their clocks and their budgets are:
 

@@ -450,7 +450,7 @@ The gaps are not equal. On the placed top of run demod-r3, 720 nets crossed the 
    * - south, east part
      - ``soft_valid``, ``soft_ready``, ``soft_data``, ``soft_last``
 
-The AXI pins first stood on the west edge's north half, as the plan drew them. The sample SRAM stands in front of that half and blocks every layer below TopMetal1 over its 784 um, so each AXI wire had to run down the 40 um lane beside it to below its south end and back north to the register logic. In run demod-r23 the global router laid the AXI data and address nets straight across the SRAM instead (57 of the top's overflow of 169), and setup missed by 1.30 ns at the slow corner at global route. With the pins on the north edge between the sample SRAM and the north-west engine, right above the register logic, the same placement flow gave an overflow of 6 and -0.25 ns, and with 30 congestion iterations in place of 15 no overflow at -0.62 ns (probes of that run).
+The floorplan requirement puts the AXI pins on the west edge, and the plan on its north half. The sample SRAM stands in front of that half from y = 1171.80 um up and blocks every layer below TopMetal1 over its 784 um, so on the west edge the pins fit only below it, between the clock group and the SRAM's halo (y = 1015.56 to 1156.26 um). There their wires and the register logic fill the passage between the SRAM and bank 0, which the wires between the control strip and the west column need as well. At global route, run demod-r25 (a 40 um lane west of the SRAM) overflowed by 358, most of it over the SRAM, where wires between the halves crossed to the lane, with setup at -3.891 ns at slow; a probe of it without the lane by 52 at -2.591 ns; run demod-r26 without the lane by 247 at -3.633 ns, mostly in that passage; and a probe of it that kept every cell out of the west column below the SRAM by 621 at -2.444 ns, in the passage, the channel and the south strip. Spread up to the north edge behind the SRAM (run demod-r23), the AXI nets crossed the SRAM (57 of an overflow of 169) at -1.30 ns. The pins therefore stand on the north edge between the sample SRAM and the north-west engine, right above the register logic, which gave an overflow of 7 at -0.831 ns in a probe on demod-r26's netlist. This departs from the requirement and is listed in ``signoff/pending`` (``pin_edges``).
 
 Clocking
 --------

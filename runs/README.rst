@@ -427,9 +427,41 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 0
      - 0
      - 3,799,839
+   * - engine-f12
+     - engine
+     - 2e634e9
+     - sign-off, SIGNOFF PASS (27 checks); the engine of demod-r25
+     - +2.205
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 220,504
+   * - demod-r25
+     - demod
+     - 2e634e9
+     - global route, AXI pins on the west edge below the sample SRAM with a 40 um lane; stopped in detailed routing
+     - -3.891
+     - -65.614
+     - -0.976
+     - 358
+     - 
+     - 
+   * - demod-r26
+     - demod
+     - fdfa2d3
+     - global route, the same without the lane; stopped in detailed routing
+     - -3.633
+     - -66.069
+     - -0.982
+     - 247
+     - 
+     - 
 
 The records below explain the runs that decided something.
 
+- `demod-r25 <demod-r25.rst>`_: runs demod-r25 and demod-r26, the AXI pins on the west edge, and why they went back to
+  the north edge.
 - `demod-r24 <demod-r24.rst>`_: runs engine-f11 and demod-r24, make signoff from an empty build folder, with the wall
   time of every stage, both levels signed off, the ECO's stop on a macro's bus-bit pin, the far tie cells, and what
   each post-route step did.

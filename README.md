@@ -41,7 +41,7 @@ Open: the one-invocation `make signoff` from an empty build folder (demod-r24 to
 
 ### RTL freeze
 
-The RTL is frozen at this point. It has the planned hypothesis count of 16, and the outline that 52% gives is 3152 x 1970 um. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Changed since the freeze: `rtl/sample_buffer.sv` keeps the sample counter's incremented count as a net of its own, for the sign-off timing report of run demod-r7 (`sample_valid` to `next_count[26]`, -0.979 ns at slow), commit b9124a5; the function is unchanged and the bench, coverage and mutant runs of CI pass on it.
+The RTL is frozen at this point. It has the planned hypothesis count of 16, and the outline that 52% gives is 3152 x 1970 um. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Changed since the freeze: `rtl/sample_buffer.sv` keeps the sample counter's incremented count as a net of its own, for the sign-off timing report of run demod-r7 (`sample_valid` to `next_count[26]`, -0.979 ns at slow), commit b9124a5; the function is unchanged and the bench, coverage and mutant runs of CI pass on it. Commit 1f6ab0b records every transfer of the frame's last soft bit in `IRQ_STATUS.FRAME_END` (the `faults` run's frame-end sweep failed four placements, where an ABORT or a missing strobe met the bit at the port at E+2 or E+3) and has the back end take the header angle before tracking starts (the `back_end` run's header-phase check read the previous lock's `HEADER_PHASE` after STATUS first showed tracking, and kept it after an ABORT or a strobe fault); both checks came with commit 4f36878.
 
 ## Using the repository
 
