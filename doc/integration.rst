@@ -3,7 +3,7 @@ Integration
 
 The demodulator is handed to the chip as one hard block, ``demod``, in IHP SG13G2. It is 3152 x 1970 um, runs on one core clock of 115.2 MHz at its west edge, takes a register clock phase and two resets beside it, and is powered through TopMetal2 straps that run across its whole width. Inside it are four copies of the hardened hypothesis engine ``hyp_engine`` and 11 SRAMs from the kit. This guide gives what you need to place, power, clock, reset and test the block, and to time it at its ports. What the ports and registers do is in the interface document, and the plan with its derived sizes is in the specification.
 
-Both levels are signed off with SIGNOFF PASS, and pass ``signoff run --release``: the engine in run engine-f11 and the assembled block in run demod-r24, both made by ``make signoff`` from an empty build folder (runs/demod-r24.rst). The hand-off views come from that build (``make handoff RUN=demod-r24``).
+The figures below come from the last signed-off build, runs engine-f11 and demod-r24 (runs/demod-r24.rst), which pass ``signoff run --release`` at both levels, and the hand-off views from ``make handoff RUN=demod-r24``. That build is of the RTL before commit 1f6ab0b, which sets ``IRQ_STATUS.FRAME_END`` on every transfer of the last soft bit and writes ``HEADER_PHASE`` before tracking starts. The block of the present RTL (run demod-r27) is not signed off yet, and its engine (run engine-f13) is, with SIGNOFF PASS under ``--release``. The pins and the floorplan are the same in both.
 
 Outline and orientation
 -----------------------

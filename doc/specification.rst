@@ -1087,11 +1087,16 @@ The run ``test=faults`` starts an attempt 6 cycles after an ABORT in segment 30,
      - ``reg_edge`` copies ``reg_phase`` at every ``clk`` edge. Its one reader, ``acq_control``, leaves the same core reset at the same edge and ANDs ``reg_edge`` with the command levels of ``axi_regs``. Those are low in that cycle, because a command written while the core is in reset is refused, and one written before has ended within the 4 cycles of the reset.
    * - demod
      - control
-     - 93
-     - ``rtl/symbol_sequencer.sv:99: u_back_end.u_derotator.start inverted as the condition of 'end else if (start) begin', in the logic of u_back_end.u_sequencer.last_block``
+     - 91
+     - ``rtl/acq_control.sv:390: 'read_index == READ_BEST' stuck at 1 in 'cell_return && read_index == READ_BEST', in the logic of u_control.be_header``
+     - ``be_header`` also pulses when the two neighbours return, and each pulse restarts the back end's CORDIC on ``be_header_cell``, which holds the best cell until the next lock. ``HEADER_PHASE`` therefore takes the same value, later by the two neighbour reads and still in the deciding state, long before tracking starts. The interface lets ``HEADER_PHASE`` keep the previous lock's value until tracking starts, so no port shows the difference.
+   * - demod
+     - control
+     - 94
+     - ``rtl/symbol_sequencer.sv:101: u_back_end.u_derotator.start inverted as the condition of 'end else if (start) begin', in the logic of u_back_end.u_sequencer.last_block``
      - The sequencer copies the frame length from ``be_frame_blocks`` in every back-end cycle but the start cycle, instead of in the start cycle alone. ``acq_control`` changes ``be_frame_blocks`` only at the edge that starts the back end and holds it until the next start, and the sequencer first reads the length at the end of pilot block 0, so both copies read the same value.
    * - demod
      - control
-     - 97
+     - 98
      - ``rtl/sample_buffer.sv:132: u_sample_buffer.strobe_fault is never reset``
      - ``strobe_fault`` copies the strobe check's fault term at every ``clk`` edge, and the same core reset disarms the check, so it is 0 from the first edge in reset. Its one reader, ``acq_control``, is held in that reset for at least 4 cycles.

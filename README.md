@@ -8,7 +8,13 @@ The routed block (run demod-r24): the two north engines at the north edge with t
 
 ## Status
 
-Both levels of the current flow are signed off by `make signoff` from an empty build folder: runs engine-f11 and demod-r24 (runs/demod-r24.rst), SIGNOFF PASS at both levels, made at commit 6b4aaf5 with the fix of commit 242fd88. That was not one invocation: the first stopped after 7,546 s in the ECO's first session on a fault of that session, fixed in 242fd88, and a second invocation in the same folder went on from the repair stage. Counting each stage once, the build took about 2 h 42 min to the top's GDS and sign-off 62 minutes more. Two own targets are missed (below), so the closure is not complete, and release 1.0 is not made. Commit 8389098, which came after the run, moves tie cells onto their loads at detailed placement; no full run has that change yet. Every figure below names its run.
+The RTL changed after the last sign-off: commit 1f6ab0b sets `IRQ_STATUS.FRAME_END` on every transfer of the frame's last soft bit and has the back end take the header angle before tracking starts, and commit fdfa2d3 lets its header command act only in the back end's idle state. The layouts that were signed off (engine-f11 and demod-r24, below) are of the RTL before them, and the layout of the present RTL is not signed off yet.
+
+- Present RTL, run demod-r27 with engine-f13 (runs/demod-r27.rst), `make signoff` from an empty build folder in one invocation at commit 200c3e9, still running in the repair stage after routing when this state was committed. The engine is signed off (below). The top reached 0 routing markers and no gate at or over the predicted antenna ratio of 150 after detailed routing, with setup at -2.576 ns at slow (the readout port's `ro_data` from bank 3 behind a `sg13g2_nand4_1` on a long route, and the back end's rotator products); the repair stage's setup repair, which sizes cells but adds no buffer, stopped at -1.605 ns on the same path. Global route: overflow 7 at -0.831 ns (demod-r24: 0 at -1.594 ns).
+- Engine, run engine-f13 (the engine of demod-r27): SIGNOFF PASS with 27 checks, and `signoff run --release` SIGNOFF PASS with 28. Setup +2.205 ns at slow, +2.836 ns at typ, +3.197 ns at fast; hold +0.173, +0.091 and +0.038 ns; drop 0.038%; power 4.97 mW; the strict antenna reading passes. Its final.def is byte for byte engine-f12's (run demod-r25).
+- The AXI4-Lite and `irq` pins stand on the north edge, not on the west edge that the floorplan requirement gives (`signoff/pending`, `pin_edges`): on the west edge they fit only below the sample SRAM, and three arrangements there overflowed by 52 to 621 at global route with setup 2.4 to 3.9 ns short (runs demod-r25 and demod-r26, runs/demod-r25.rst), against an overflow of 7 and -0.831 ns with the pins on the north edge. CI's floorplan check and the target check hold the pins to the west edge and print this as a listed miss.
+
+Previous sign-off, of the RTL before commit 1f6ab0b:
 
 - Engine, run engine-f11: SIGNOFF PASS with 27 checks, and `signoff run --release` SIGNOFF PASS with 28. Setup +2.227 ns at slow, +2.848 ns at typ, +3.203 ns at fast; hold +0.171, +0.089 and +0.036 ns; drop 0.038%; power 4.96 mW. The strict antenna reading of its GDS passes. Its final.def is byte for byte the one that run engine-f10's two chains gave once the scan-repair stage stopped running `optimize_mirroring`, so three builds from the same inputs now give one layout.
 - Top, run demod-r24: SIGNOFF PASS with 30 checks. Setup +0.118 ns at slow, +1.734 ns at typ, +2.418 ns at fast; hold +0.227, +0.145 and +0.088 ns in both modes; shift setup +17.251 ns; port skew 0.279 ns; DRC (3,683 s), LVS, antennas, equivalence and RTL checks clean; drop 0.227%; power 77.0 mW; global route overflow 0; detailed route 0 markers. `signoff run --release` on the same files, once the `--record` run had written demod-r24's figures: SIGNOFF PASS with 31 checks (a first one, started before the record was written, failed only its record check against demod-r22's figures).
@@ -26,6 +32,7 @@ The history of earlier runs is in runs/README.rst.
 | Engine boundary skew | 0.3 ns | every engine within it at slow and fast (worst +0.209 ns, engine 2 at slow); the clk pins' insertion spreads 0.322 ns at slow (missed) and 0.132 ns at fast | demod-r24 |
 | Starting utilization | 52% | engine 52.0%; top 51.8% flat, keep-out excluded | demod-r5 |
 | Outline | 3152 x 1970 um, fixed at RTL freeze (`die_area_um2` at most 6,209,440) | 3152 x 1970 um (6.21 mm2), keep-out 788 x 788 um at the north-east corner; the floorplan stops if the synthesized areas need a wider die (they need 3,151 um) | demod-r24 |
+| Pin edges | samples, AXI4-Lite and `irq` on the west edge, soft bits on the south edge (Floorplan) | samples, scan, clock and resets on the west edge (y = 24.78 to 1000.02 um), soft bits on the south edge; AXI4-Lite and `irq` on the north edge, x = 145.44 to 419.04 um (missed, `signoff/pending` `pin_edges`): the sample SRAM blocks the west edge's north half, and below it the pins congest the passage to the west column (runs/demod-r25.rst) | demod-r27 |
 | Channels between partitions | at most 40 um | 39.84 um between the engines of each row | demod-r24 |
 | Bank read latency | six cycles from every bank | bench `test=latency` for all 32 pairs; flat timing: every pair meets setup and hold at both corners, worst return setup +0.458 ns at slow | bench, demod-r24 |
 | Throughput | one segment in 1,024 cycles | `FIGURE segment_cycles 1024` | bench `test=workload` |
@@ -35,9 +42,9 @@ The history of earlier runs is in runs/README.rst.
 | Global route | no overflow before detailed routing | 0 | demod-r24 |
 | Cells | about 15,000 an engine, 16,000 top (corrected to about 15,800 and 28,000 after synthesis, specification's Cell count) | engine 15,849 synthesized, 17,288 placed; top 27,845 (25,272 without buffers and ties), 41,039 placed | engine-f11, demod-r24 |
 
-Closed: the specification, interface, integration and review documents; the reference model; the RTL, frozen; the testbench (12 runs pass at both levels; coverage 99.7% of lines and 99.1% of branches at the top, in CI; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 17 of 20 at the top, each survivor listed with its reason in the specification's Verification section); sign-off of both levels of the current flow (engine-f11, demod-r24); the hand-off views (`make handoff RUN=demod-r24`: 35 files with their manifest; the stand-alone SDC times both final databases to the project's figures within 1 ps at every mode and corner).
+Closed: the specification, interface, integration and review documents; the reference model; the RTL, frozen, with the two fixes of commit 1f6ab0b; the testbench (12 runs pass at both levels, with the frame-end sweep and the header-phase check; coverage 99.7% of lines and 99.0% of branches at the top, in CI of commit 200c3e9; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 16 of 20 at the top, each survivor listed with its reason in the specification's Verification section); the engine's sign-off on the present RTL (engine-f13, also under `--release`); the hand-off views of the previous sign-off (`make handoff RUN=demod-r24`: 35 files with their manifest; the stand-alone SDC times both final databases to the project's figures within 1 ps at every mode and corner).
 
-Open: the one-invocation `make signoff` from an empty build folder (demod-r24 took two, and the tie-cell change of commit 8389098 has run only as a placement probe); the strict antenna reading of the top (`signoff/pending`: the flow's prediction covers SRAM inputs and the input ports' nets, not nets that a hardened block or a standard cell drives); the clk-pin insertion spread at slow (0.322 ns against 0.300); release 1.0, which stands on those: both levels pass `signoff run --release` on demod-r24's build, but with the two own targets above open it would be a release that is not signed off, so none is made. Known weaknesses: the repair stage's `repair_timing` stopped at -0.725 ns on paths through weak drivers of long routes, which only the budget stage's stronger buffer closed (demod-r24), and one net there carries 18 antenna diodes; the repair after routing and its ECO time the nets they create without wires, with margins of 0.10 ns for hold and 0.1 ns for setup derived from the measured gaps (specification, ECO margins); the budget stage keeps a margin of 0.03 ns for the engines' ports and left one, engine 2's `eng_done`, 0.022 ns short of it (flat timing passes it); the L corridors that keep detoured nets off the banks are laid by rule; the detailed router's last iterations can run one worker alone for 15 to 45 minutes (demod-r17 to demod-r19); one tie cell per tied pin makes 5,583 ties at the top (specification, Cell count); `optimize_mirroring` still runs in detailed placement and at the tree, where run engine-f10 saw no change over four environments but whose tie is the same as the scan-repair stage's.
+Open: sign-off of the top on the present RTL (run demod-r27 had not finished; its setup after the repair stage's sizing was -1.605 ns at slow); the pin edges (`signoff/pending`, `pin_edges`: the AXI4-Lite and `irq` pins on the north edge after three west-edge arrangements missed at global route); the strict antenna reading of the top, which demod-r24 missed (5 gates over 200) and the flow now predicts on every routed net (demod-r27: 143 gates given a diode at 150 or more, none left); the clk-pin insertion spread at slow (demod-r24: 0.322 ns against 0.300; the tree now weighs it, demod-r27 gave no engine a buffer); engine 2's partners arrive early and the tree cannot advance an engine; release 1.0, which stands on those. Known weaknesses: the repair stage's `repair_timing` adds no buffer, so it stops on paths through weak drivers of long routes (-0.725 ns in demod-r24, -1.605 ns on the readout port's `ro_data` in demod-r27), which only the budget stage's stronger buffer reaches; the repair after routing and its ECO time the nets they create without wires, with margins of 0.10 ns for hold and 0.1 ns for setup derived from the measured gaps (specification, ECO margins); the budget stage keeps a margin of 0.03 ns for the engines' ports and left one, engine 2's `eng_done`, 0.022 ns short of it (flat timing passes it); the L corridors that keep detoured nets off the banks are laid by rule; the detailed router's last iterations can run one worker alone for 15 to 45 minutes (demod-r17 to demod-r19); one tie cell per tied pin makes 5,583 ties at the top (specification, Cell count); `optimize_mirroring` still runs in detailed placement and at the tree, where run engine-f10 saw no change over four environments but whose tie is the same as the scan-repair stage's.
 
 ### RTL freeze
 
