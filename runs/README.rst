@@ -457,9 +457,30 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 247
      - 
      - 
+   * - engine-f13
+     - engine
+     - 200c3e9
+     - sign-off, SIGNOFF PASS (27 checks; 28 under ``--release``), strict antenna reading passes; final.def byte for byte engine-f12's
+     - +2.205
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 220,504
+   * - demod-r27
+     - demod
+     - 200c3e9
+     - detailed route (repair stage still running at this commit); AXI pins on the north edge, the RTL fixes of 1f6ab0b
+     - -2.576
+     - -11.708
+     - -0.533
+     - 7
+     - 0
+     - 3,788,508
 
 The records below explain the runs that decided something.
 
+- `demod-r27 <demod-r27.rst>`_: runs engine-f13 and demod-r27, the present RTL laid out from an empty build folder.
 - `demod-r25 <demod-r25.rst>`_: runs demod-r25 and demod-r26, the AXI pins on the west edge, and why they went back to
   the north edge.
 - `demod-r24 <demod-r24.rst>`_: runs engine-f11 and demod-r24, make signoff from an empty build folder, with the wall

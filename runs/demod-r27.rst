@@ -77,14 +77,17 @@ Slow corner from the stages' own reports.
 After detailed routing the worst paths, read on the routed database with its slow extraction, were the readout
 port's capture of bank 3 (``u_crossbar.g_bank[3].u_slice.read_capture[15]`` to ``ro_data[15]``, -2.62 ns), where a
 ``sg13g2_nand4_1`` at (1098, 900) um took 7.0 ns to drive the route to ``ro_data[15]``, and the back end's rotator
-products (``u_back_end.u_rotator.product[19]``, -1.54 ns). The repair stage's setup repair sizes cells and swaps
+products (``u_back_end.u_rotator.product[19]``, -1.54 ns). That ``sg13g2_nand4_1`` is the last stage of the readout
+lane's multiplexer (net ``u_crossbar.lane_data[143]``) in the channel below bank 1, and its load, the ``ro_data[15]``
+flop, stands at (1096, 1187) um above bank 1, so the net runs round the bank row through a gap. The repair stage's setup repair sizes cells and swaps
 pins but adds no buffer (``route_repair_setup_args``), so it stopped at -1.605 ns on the same readout path; the
 budget stage's strong buffer beside slow stages is the step that reaches such a path (demod-r24: -0.533 to
 +0.118 ns).
 
-The final session's incremental detailed route started from 19,747 violations and was at 1,065 after seven
-iterations, about 150 s each, when this record was written (20:00): the 143 antenna diodes of the detailed-route
-stage and the 48 corridors take room that demod-r24's repair did not need.
+The final session's incremental detailed route started from 19,747 violations; it was at 1,065 after seven
+iterations (20:00) and at 99 after fifteen (20:54), with two to seven minutes an iteration while CI ran beside it.
+The 143 antenna diodes of the detailed-route stage and the 48 corridors may take room that demod-r24's repair did
+not need; that was not measured.
 
 Not reached when this record was committed: the rest of the repair stage, the ECO, the budget stage, the GDS,
 sign-off of the top and the own checks. The build folder holds every finished stage's database, so ``make signoff``

@@ -18,7 +18,7 @@ Previous sign-off, of the RTL before commit 1f6ab0b:
 
 - Engine, run engine-f11: SIGNOFF PASS with 27 checks, and `signoff run --release` SIGNOFF PASS with 28. Setup +2.227 ns at slow, +2.848 ns at typ, +3.203 ns at fast; hold +0.171, +0.089 and +0.036 ns; drop 0.038%; power 4.96 mW. The strict antenna reading of its GDS passes. Its final.def is byte for byte the one that run engine-f10's two chains gave once the scan-repair stage stopped running `optimize_mirroring`, so three builds from the same inputs now give one layout.
 - Top, run demod-r24: SIGNOFF PASS with 30 checks. Setup +0.118 ns at slow, +1.734 ns at typ, +2.418 ns at fast; hold +0.227, +0.145 and +0.088 ns in both modes; shift setup +17.251 ns; port skew 0.279 ns; DRC (3,683 s), LVS, antennas, equivalence and RTL checks clean; drop 0.227%; power 77.0 mW; global route overflow 0; detailed route 0 markers. `signoff run --release` on the same files, once the `--record` run had written demod-r24's figures: SIGNOFF PASS with 31 checks (a first one, started before the record was written, failed only its record check against demod-r22's figures).
-- Own checks on demod-r24's sign-off files (`make signoff`, 370 s): flat timing passes at slow and fast, with every engine port inside its budget at all four placements; the latency table passes (worst return setup +0.458 ns at slow); all eight chains of the top and both of the engine flush bit for bit at 40 ns; the boundary skew of every engine passes at both corners (worst +0.209 ns, engine 2 at slow); the added drop 0.265% passes. Missed: the strict antenna reading of the top's GDS (5 gates over 200, one of them over 220: 232.3 at a delay cell that the budget stage put on an engine output, `signoff/pending`), and the spread of the four engines' clk-pin insertion at slow, 0.322 ns against 0.300, since the tree now delays engine 1's clk pin by three buffers to meet its partners. The pin-order check read the AXI pins along the west edge, where they no longer stand; corrected to the specification's edge table in commit 10a3148, it passes on demod-r24 and fails on demod-r22.
+- Own checks on demod-r24's sign-off files (`make signoff`, 370 s): flat timing passes at slow and fast, with every engine port inside its budget at all four placements; the latency table passes (worst return setup +0.458 ns at slow); all eight chains of the top and both of the engine flush bit for bit at 40 ns; the boundary skew of every engine passes at both corners (worst +0.209 ns, engine 2 at slow); the added drop 0.265% passes. Missed: the strict antenna reading of the top's GDS (5 gates over 200, one of them over 220: 232.3 at a delay cell that the budget stage put on an engine output, `signoff/pending`), and the spread of the four engines' clk-pin insertion at slow, 0.322 ns against 0.300, since the tree now delays engine 1's clk pin by three buffers to meet its partners. The pin-order check then read the AXI pins along the north edge (commit 10a3148); since commit 1f6ab0b it holds them to the west edge again, and on demod-r24's layout it prints them as the listed miss `pin_edges`.
 
 The history of earlier runs is in runs/README.rst.
 
