@@ -85,7 +85,7 @@ budget stage's strong buffer beside slow stages is the step that reaches such a 
 +0.118 ns).
 
 The final session's incremental detailed route started from 19,747 violations; it was at 1,065 after seven
-iterations (20:00) and at 99 after fifteen (20:54), with two to seven minutes an iteration while CI ran beside it.
+iterations (20:00) at 99 after fifteen (20:54) and at 69 after eighteen (21:08), with two to seven minutes an iteration while CI ran beside it.
 The 143 antenna diodes of the detailed-route stage and the 48 corridors may take room that demod-r24's repair did
 not need; that was not measured.
 
