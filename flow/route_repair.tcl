@@ -219,6 +219,65 @@ if {$part in {hold hold_fast eco_hold}} {
   exit
 }
 
+# A strong buffer beside each weak driver of a long routed wire on a path that misses setup
+# The setup repair on the routed database sizes cells but adds no buffer (route_repair_setup_args), since a new net
+# has no extracted wire, and where the router took a net round an SRAM no size of its driver is enough: after the ECO of
+# run demod-r20 the rotator's net _19979_ ran from the bank channel round bank 6 to the south strip (0.22 pF for a
+# span of 269 um) behind a sg13g2_nor2_2 at 1.13 ns, and setup missed by 0.177 ns at slow. Each path within the
+# margin gets a buffer beside the driver of its stage with the slowest output edge over slew_limit; the buffer
+# then drives the routed net and the driver keeps a short net to it (as buffer_weak_drivers, flow/load.tcl). Up
+# to five rounds, until no such path has such a stage.
+proc buffer_slow_stages {buffer slew_limit margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffered {}
+  # Drivers buffered already: the net that a driver keeps to its new buffer still carries the routed wire's
+  # extracted parasitics until the next extraction, so its edge reads as slow as before (on demod-r20's database
+  # the first version of this stage put five buffers in a row behind one sg13g2_buf_2)
+  set done {}
+  for {set round 1} {$round <= 5} {incr round} {
+    set nets {}
+    # Each path's pins first, since a path end lives only until the next timing query
+    set paths [lmap path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin] {lmap point [get_property $path points] {get_property $point pin}}]
+    foreach pins $paths {
+      set worst ""
+      set worst_slew $slew_limit
+      foreach pin $pins {
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew <= $worst_slew} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock] || [string match ${buffer}* [[$inst getMaster] getName]]} continue
+        if {[dict exists $done [$inst getName]]} continue
+        set worst [list $net $db_net $inst]
+        set worst_slew $slew
+      }
+      if {$worst ne ""} {
+        dict set nets [get_full_name [lindex $worst 0]] [linsert $worst end $worst_slew]
+      }
+    }
+    if {![dict size $nets]} break
+    dict for {name entry} $nets {
+      lassign $entry net db_net inst slew
+      set driver [driver_iterm $db_net]
+      set loads [lmap iterm [$db_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {$driver eq "" || ![llength $loads]} continue
+      lassign [$driver getAvgXY] found x y
+      insert_buffer -buffer_cell $buffer -net $net -load_pins [iterm_pins $loads] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slow_stage
+      inserted_driver $inst [lindex $loads 0]
+      dict set done [$inst getName] 1
+      lappend buffered [format "%s (%s, %.3f ns)" $name [[$inst getMaster] getName] $slew]
+    }
+  }
+  progress "[llength $buffered] nets on paths within $margin ns of setup given a $buffer beside their driver:\
+    [join $buffered {, }]"
+}
+
 # Delay the clock of port registers that the tree clocks early
 # Port budgets count from the registers' mean clock arrival (the SDC's at_mean_arrival), so a port register clocked
 # early loses as much of its port path's setup margin (sample counter flops 0.57 ns ahead of the mean on the tree of
@@ -315,6 +374,16 @@ if {!$eco && [info exists balance_sram_clocks] && $balance_sram_clocks} {
 # Nets that the repair creates have no extracted parasitics, and the resizer counts only their pins. A level can
 # keep weak cells out of repair_design, so that a new buffer can drive the route it gets, and keep setup repair to
 # moves that make no new net (route_repair_setup_args).
+# Weak drivers of long routed wires on the paths that miss setup, each with a strong buffer beside it, before
+# repair_design buffers the nets on its own wire model. After the detailed route of run demod-r27 the worst paths
+# at slow ran through such stages: a sg13g2_nand4_1 of the readout lane's multiplexer below bank 1 drove 0.52 pF
+# round the bank row to ro_data[15] above it (7.0 ns, -2.576 ns of setup), a sg13g2_nand2_1 0.60 pF to
+# ret_data[28] (3.9 ns, -0.729 ns), a sg13g2_buf_1 0.91 pF to bank 6's read_addr[2] (3.3 ns) and a sg13g2_nand2_1
+# of the rotator 0.29 pF (2.0 ns, -1.290 ns); this session's repair_design and sizing left -1.605 ns on the first.
+# The budget stage gives the same buffer to what is left after the ECO.
+if {!$eco} {
+  buffer_slow_stages sg13g2_buf_8 0.5 [expr {[info exists route_eco_setup_margin] ? $route_eco_setup_margin : 0}]
+}
 if {[info exists route_repair_dont_use]} {
   set_dont_use $route_repair_dont_use
 }
