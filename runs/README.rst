@@ -470,15 +470,28 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
    * - demod-r27
      - demod
      - 200c3e9
-     - detailed route (repair stage still running at this commit); AXI pins on the north edge, the RTL fixes of 1f6ab0b
+     - detailed route; its repair stage was stopped unfinished, and run demod-r28 went on from its routed database; AXI pins on the north edge, the RTL fixes of 1f6ab0b
      - -2.576
      - -11.708
      - -0.533
      - 7
      - 0
      - 3,788,508
+   * - demod-r28
+     - demod
+     - ab92135
+     - repair stage on demod-r27's routed database, with a strong buffer beside 21 weak drivers; its incremental detailed route still running at this commit, at 89 violations after its second antenna round
+     - -2.576 (the repair stage's start)
+     - -11.708
+     - +0.130 (after the hold sessions)
+     - 7
+     - 
+     - 
 
 The records below explain the runs that decided something.
+
+- `demod-r28 <demod-r28.rst>`_: the repair stage with a strong buffer beside weak drivers of long routes, on
+  demod-r27's routed database.
 
 - `demod-r27 <demod-r27.rst>`_: runs engine-f13 and demod-r27, the present RTL laid out from an empty build folder.
 - `demod-r25 <demod-r25.rst>`_: runs demod-r25 and demod-r26, the AXI pins on the west edge, and why they went back to

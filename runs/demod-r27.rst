@@ -92,3 +92,7 @@ not need; that was not measured.
 Not reached when this record was committed: the rest of the repair stage, the ECO, the budget stage, the GDS,
 sign-off of the top and the own checks. The build folder holds every finished stage's database, so ``make signoff``
 at the same flow inputs goes on from the repair stage.
+
+The repair stage's final session was stopped unfinished. Run demod-r28 went on from this run's routed database
+with commit ab92135, which gives the weak drivers on these paths a strong buffer in the repair stage
+(runs/demod-r28.rst).
