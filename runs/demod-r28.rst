@@ -64,8 +64,9 @@ Repair stage
 
 That round's route ended at 3 markers after 25 iterations (by 01:49). The flow's own prediction then put 22 gates
 at or over 150 (the worst ``place19261/A`` at 550.0); each got a diode, 19 nets lost their wires, and their route
-started from 1,543 violations, then 179, 143 and 93, and was at 89 violations 23 minutes into its fifth iteration,
-one worker alone, at 02:30, when this state was committed and the run stopped with it.
+started from 1,543 violations, then 179, 143 and 93; its fifth iteration took 37 minutes, most of them one worker
+alone, and ended at 89. The route was in its sixth iteration at 02:45, when this state was committed and the run
+stopped with it.
 
 Not reached when this record was committed: the extraction after the repair stage, so the routed timing with the
 21 buffers is not measured yet; the ECO, the budget stage, the GDS, sign-off of the top and the own checks.
