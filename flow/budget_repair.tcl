@@ -48,7 +48,8 @@ proc source_procs {path names} {
     uplevel #0 $text
   }
 }
-source_procs flow/route_repair.tcl {route_changed_nets read_constraints buffer_slow_stages}
+source_procs flow/route_repair.tcl {route_changed_nets read_constraints buffer_slow_stages lock_placed_cells \
+  unlock_placed_cells}
 
 proc number {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e6}]
@@ -231,10 +232,13 @@ if {$part eq "hold"} {
   report_corner_slack budget_hold_before
   snapshot
   remove_fillers
-  global_route -start_incremental
+  # As in the repair stage's hold sessions (lock_placed_cells, flow/route_repair.tcl)
+  lock_placed_cells
+  global_route -start_incremental -allow_congestion
   check_gated_sram_clocks
   report_engine_partners fast
   repair_timing -hold -hold_margin $route_repair_hold_margin -match_cell_footprint -verbose
+  unlock_placed_cells
   set engines [engines fast]
   set deficits [hold_deficits $engines]
   report_deficits budget_hold_misses $deficits

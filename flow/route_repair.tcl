@@ -162,6 +162,33 @@ if {$part eq "eco_route"} {
   exit
 }
 
+# Lock every placed cell for a hold repair on the routed database, and release them before the legalization
+# repair_timing -hold legalizes the whole block between its iterations. On demod-r27's routed database the first
+# hold session inserted 288 delay buffers and those legalizations moved 1,109 cells that the repair had not touched
+# (tie cells up to 42 um), so that 2,263 nets had to be routed again; with the final session's changes the
+# incremental detailed route then started from 19,443 violations, most of them in the crossbar channel, and took
+# 30 iterations and 2 h 32 min. Locked, the same session inserted the same buffers with the same hold slack and
+# changed 286 cells and 570 nets. The locks come off before legalize_and_release, which locks what is unchanged.
+proc lock_placed_cells {} {
+  set ::locked_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked_cells [$inst getName]
+    }
+  }
+}
+proc unlock_placed_cells {} {
+  set block [ord::get_db_block]
+  foreach name $::locked_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  unset ::locked_cells
+}
+
 if {$part in {hold hold_fast eco_hold}} {
   set mode func
   set spef routed
@@ -206,12 +233,15 @@ if {$part in {hold hold_fast eco_hold}} {
   }
   snapshot
   remove_fillers
-  global_route -start_incremental
+  lock_placed_cells
+  # Without -allow_congestion the global route inside the locked repair stopped on the channel's overflow (GRT-0232)
+  global_route -start_incremental -allow_congestion
   set margin $route_repair_hold_margin
   if {$part eq "eco_hold" && [info exists route_eco_hold_margin]} {
     set margin $route_eco_hold_margin
   }
   repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
+  unlock_placed_cells
   legalize_and_release
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${target}_congestion.rpt
   report_corner_slack $report
