@@ -49,7 +49,8 @@ proc source_procs {path names} {
   }
 }
 source_procs flow/route_repair.tcl {route_changed_nets read_constraints buffer_slow_stages lock_placed_cells \
-  unlock_placed_cells}
+  unlock_placed_cells split_long_guides route_on_cut_guides}
+route_on_cut_guides 10
 
 proc number {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e6}]

@@ -23,6 +23,66 @@ source flow/load.tcl
 set part $::env(PART)
 set eco [expr {$part in {eco_hold eco_final}}]
 
+# Guides cut into pieces of at most max_gcells gcells before each detailed route of the session
+# The router's guides-tiles iterations build each worker from the whole guide rectangles of the nets that a marker
+# names, merged where they intersect (FlexDR::guideTilesFlow in the router's source), so a net with a long guide,
+# a corridor or a global-route segment along the crossbar channel, gives a worker of that whole length, whose maze
+# search runs alone. In run demod-r29 the final session's first such iteration ran one worker for 1 h 45 min (74
+# markers to 17). A probe on the same database with every guide cut at ten gcells gave the same counts in the
+# nine iterations before it, and took 8 min 33 s for that iteration (74 to 47) and about a minute for the next
+# three. The pieces cover what the guides covered, so the corridors stay as they were.
+proc split_long_guides {max_gcells} {
+  set block [ord::get_db_block]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set limit [expr {$max_gcells * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+  set before 0
+  set after 0
+  foreach net [$block getNets] {
+    set guides [$net getGuides]
+    incr before [llength $guides]
+    set specs {}
+    set long 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend specs [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+      if {[$box dx] > $limit || [$box dy] > $limit} {
+        set long 1
+      }
+    }
+    if {!$long} {
+      incr after [llength $guides]
+      continue
+    }
+    $net clearGuides
+    foreach spec $specs {
+      lassign $spec layer via x0 y0 x1 y1 congested
+      if {$x1 - $x0 >= $y1 - $y0} {
+        for {set x $x0} {$x < $x1} {incr x $limit} {
+          odb::dbGuide_create $net $layer $via [odb::new_Rect $x $y0 [expr {min($x + $limit, $x1)}] $y1] $congested
+          incr after
+        }
+      } else {
+        for {set y $y0} {$y < $y1} {incr y $limit} {
+          odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y $x1 [expr {min($y + $limit, $y1)}]] $congested
+          incr after
+        }
+      }
+    }
+  }
+  progress "guides cut at $max_gcells gcells before the detailed route: $before guides became $after"
+}
+# Every detailed route of the session, the antenna rounds' among them (repair_routed_antennas, flow/load.tcl),
+# takes its guides cut
+proc route_on_cut_guides {max_gcells} {
+  if {[llength [info commands ::detailed_route_on_guides]]} {
+    return
+  }
+  rename ::detailed_route ::detailed_route_on_guides
+  proc ::detailed_route {args} "split_long_guides $max_gcells; detailed_route_on_guides {*}\$args"
+}
+route_on_cut_guides 10
+
 # Read the SDC on the extraction
 # The SDC's at_mean_arrival gives every port delay the register nearest the mean clock arrival as its reference
 # pin, so the SPEF is read before the SDC, as sign-off reads it, and again after it. Read before the SPEF, the SDC
