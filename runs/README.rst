@@ -480,7 +480,17 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
    * - demod-r28
      - demod
      - ab92135
-     - repair stage on demod-r27's routed database, with a strong buffer beside 21 weak drivers; its incremental detailed route still running at this commit, at 89 violations after its second antenna round
+     - repair stage on demod-r27's routed database, with a strong buffer beside 21 weak drivers; stopped in the route after its second antenna round, at 89 violations
+     - -2.576 (the repair stage's start)
+     - -11.708
+     - +0.130 (after the hold sessions)
+     - 7
+     - 
+     - 
+   * - demod-r29
+     - demod
+     - a6bcad9
+     - repair stage on a copy of demod-r27's build folder, with the placed cells locked during hold repair; its route reached 0 markers after 11,824 s, stopped in the first antenna round's route
      - -2.576 (the repair stage's start)
      - -11.708
      - +0.130 (after the hold sessions)
@@ -490,6 +500,8 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
 
 The records below explain the runs that decided something.
 
+- `demod-r29 <demod-r29.rst>`_: the repair stage with its cells locked during hold repair, on demod-r27's routed
+  database; what sets the pace of its incremental route.
 - `demod-r28 <demod-r28.rst>`_: the repair stage with a strong buffer beside weak drivers of long routes, on
   demod-r27's routed database.
 

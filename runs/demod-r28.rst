@@ -68,6 +68,9 @@ started from 1,543 violations, then 179, 143 and 93; its fifth iteration took 37
 alone, and ended at 89. The route was in its sixth iteration at 02:45, when this state was committed and the run
 stopped with it.
 
+The run ended there, unfinished. Run demod-r29 (runs/demod-r29.rst) measured where this route's time went and
+went on from demod-r27's routed database with the placed cells locked during hold repair.
+
 Not reached when this record was committed: the extraction after the repair stage, so the routed timing with the
 21 buffers is not measured yet; the ECO, the budget stage, the GDS, sign-off of the top and the own checks.
 
