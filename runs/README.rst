@@ -497,6 +497,16 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 7
      - 
      - 
+   * - demod-r30
+     - demod
+     - 1837a07
+     - repair stage on another copy of demod-r27's build folder, with the guides cut at ten gcells before each route (runs/demod-r29.rst); stopped in its route's iteration 3, at the probe's counts
+     - -2.576 (the repair stage's start)
+     - -11.708
+     - +0.130 (after the hold sessions)
+     - 7
+     - 
+     - 
 
 The records below explain the runs that decided something.
 

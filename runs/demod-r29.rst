@@ -49,8 +49,10 @@ Repair stage
   (``FlexDR::guideTilesFlow``, ``FlexDRWorker::routeNet``, ``FlexGridGraph::search``). The route reached 0 markers
   at its iteration 27, after 11,824 s in all, longer than demod-r28's 2 h 32 min: the lock made the first iterations
   shorter and that one worker made the whole longer.
-- The first antenna round then found 18 nets over the router's antenna check and inserted 27 diodes; its route began
-  at 813, 66 and 42 violations, and it was still running when this record was committed, which ends the run.
+- The first antenna round then found 18 nets over the router's antenna check and inserted 27 diodes; its route went
+  813, 66, 42 and on to 0 markers in 6 iterations and 1,463 s, one stubborn-tiles iteration of 5 min 24 s among
+  them. The flow's prediction then put 17 gates at or over 150 (the worst ``_23520_/B`` at 196.7), and that route
+  began at 925, 62 and 49 violations; it was still running when this record was committed, which ends the run.
 
 Not reached: the rest of the repair stage, the ECO, the budget stage, the GDS, sign-off of the top and the own
 checks.
@@ -85,5 +87,9 @@ Probes on the same databases, at 8 threads unless named:
   0 markers after 801 s in all, at 12 threads.
 
 Commit 3956bd4 cuts the guides so before every detailed route of the repair stage's and the budget stage's sessions,
-the antenna rounds' among them; the pieces cover what the guides covered, so the corridors are as before. It has not
-run in the flow yet: the next run of the repair stage is the first.
+the antenna rounds' among them; the pieces cover what the guides covered, so the corridors are as before. Run
+demod-r30 (``make -j2 THREADS=4 signoff SIGNOFF_ARGS=--record`` at commit 1837a07, from 07:54 UTC, on another copy
+of demod-r27's build folder) is the first flow run with it: its repair stage gave the same hold sessions, the same
+final session (351 cells, 112 corridors), cut 353,245 guides into 383,601, and its route gave 13,364, 2,327 and
+1,914 violations in its first three iterations, the probe's figures; it was in its iteration 3 when this record was
+committed, which ends it.

@@ -10,7 +10,7 @@ The routed block (run demod-r24): the two north engines at the north edge with t
 
 The RTL changed after the last sign-off: commit 1f6ab0b sets `IRQ_STATUS.FRAME_END` on every transfer of the frame's last soft bit and has the back end take the header angle before tracking starts, and commit fdfa2d3 lets its header command act only in the back end's idle state. The layouts that were signed off (engine-f11 and demod-r24, below) are of the RTL before them, and the layout of the present RTL is not signed off yet.
 
-- Present RTL, top: run demod-r27 (runs/demod-r27.rst), `make signoff` from an empty build folder at commit 200c3e9, reached 0 routing markers and no gate at or over the predicted antenna ratio of 150 after detailed routing, with setup at -2.576 ns at slow; global route had an overflow of 7 at -0.831 ns (demod-r24: 0 at -1.594 ns). Every failing path ran through one weak driver of a long routed wire (the worst a `sg13g2_nand4_1` of the readout lane's multiplexer, 0.52 pF round a bank row to `ro_data[15]`), and the repair stage's sizing stopped at -1.605 ns. Commit ab92135 gives such drivers a `sg13g2_buf_8` in the repair stage, as the budget stage did. Runs demod-r28 and demod-r29 (runs/demod-r28.rst, runs/demod-r29.rst) went on from demod-r27's routed database and did not finish the repair stage: its incremental detailed route took 2 h 32 min in demod-r28 and, with the placed cells locked during hold repair (commit a6bcad9), 11,824 s in demod-r29, of which one worker of the router's first guides-tiles iteration took 1 h 45 min. Commit 3956bd4 cuts the guides into pieces of ten gcells before each route of the stage; in probes on the same database the route then took 5,501 s at 8 threads and the antenna repair with both its rounds 801 s (demod-r28's first round alone: 1 h 39 min), but no flow run has used it yet. So the top of the present RTL is not signed off and the routed timing with the new buffers is not measured.
+- Present RTL, top: run demod-r27 (runs/demod-r27.rst), `make signoff` from an empty build folder at commit 200c3e9, reached 0 routing markers and no gate at or over the predicted antenna ratio of 150 after detailed routing, with setup at -2.576 ns at slow; global route had an overflow of 7 at -0.831 ns (demod-r24: 0 at -1.594 ns). Every failing path ran through one weak driver of a long routed wire (the worst a `sg13g2_nand4_1` of the readout lane's multiplexer, 0.52 pF round a bank row to `ro_data[15]`), and the repair stage's sizing stopped at -1.605 ns. Commit ab92135 gives such drivers a `sg13g2_buf_8` in the repair stage, as the budget stage did. Runs demod-r28 and demod-r29 (runs/demod-r28.rst, runs/demod-r29.rst) went on from demod-r27's routed database and did not finish the repair stage: its incremental detailed route took 2 h 32 min in demod-r28 and, with the placed cells locked during hold repair (commit a6bcad9), 11,824 s in demod-r29, of which one worker of the router's first guides-tiles iteration took 1 h 45 min. Commit 3956bd4 cuts the guides into pieces of ten gcells before each route of the stage; in probes on the same database the route then took 5,501 s at 8 threads and the antenna repair with both its rounds 801 s (demod-r28's first round alone: 1 h 39 min, demod-r29's 1,463 s); run demod-r30, the first flow run with it, repeated the probe's first route iterations and was stopped in its third. So the top of the present RTL is not signed off and the routed timing with the new buffers is not measured.
 - Engine, run engine-f13 (the engine of demod-r27): SIGNOFF PASS with 27 checks, and `signoff run --release` SIGNOFF PASS with 28. Setup +2.205 ns at slow, +2.836 ns at typ, +3.197 ns at fast; hold +0.173, +0.091 and +0.038 ns; drop 0.038%; power 4.97 mW; the strict antenna reading passes. Its final.def is byte for byte engine-f12's (run demod-r25).
 - The AXI4-Lite and `irq` pins stand on the north edge, not on the west edge that the floorplan requirement gives (`signoff/pending`, `pin_edges`): on the west edge they fit only below the sample SRAM, and three arrangements there overflowed by 52 to 621 at global route with setup 2.4 to 3.9 ns short (runs demod-r25 and demod-r26, runs/demod-r25.rst), against an overflow of 7 and -0.831 ns with the pins on the north edge. CI's floorplan check and the target check hold the pins to the west edge and print this as a listed miss.
 
