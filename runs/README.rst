@@ -507,9 +507,21 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 7
      - 
      - 
+   * - demod-r31
+     - demod
+     - cbc0b5d
+     - sign-off on a copy of demod-r30's build folder: SIGNOFF FAIL, 29 checks passed, ``electrical`` failed on one flop's net (566.7 fF against 300, 8 pins over the slew limit at slow) that the ECO's second antenna round routed again six times as long; own checks pass, the strict antenna reading and the clk-pin spread (0.095 ns) among them
+     - +0.256
+     - 0
+     - +0.080
+     - 7
+     - 0
+     - 3,800,050 (the ECO's figure)
 
 The records below explain the runs that decided something.
 
+- `demod-r31 <demod-r31.rst>`_: the repair stage, the ECO and the budget stage with locked hold repair and cut guides,
+  through sign-off of the top, which failed only on one net that an antenna round routed again.
 - `demod-r29 <demod-r29.rst>`_: the repair stage with its cells locked during hold repair, on demod-r27's routed
   database; what sets the pace of its incremental route.
 - `demod-r28 <demod-r28.rst>`_: the repair stage with a strong buffer beside weak drivers of long routes, on

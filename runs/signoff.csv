@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_cycles,111788
 demod,bench_segment_cycles,1024
-demod,cell_area_um2,633534
+demod,cell_area_um2,636927
 demod,core_area_um2,6.09613e+06
 demod,die_area_um2,6.20944e+06
-demod,excepted_endpoints,3260
+demod,excepted_endpoints,3268
 demod,exceptions,9
-demod,hold_slack_ns,0.088182
+demod,hold_slack_ns,0.080348
 demod,max_delays_ns,52.18
 demod,period_ns,8.68
-demod,power_mw,76.9548
-demod,setup_slack_ns,0.11809
-demod,synth_cells,27845
-demod,timed_endpoints,21638
-demod,wire_length_um,3.77383e+06
+demod,power_mw,77.052
+demod,setup_slack_ns,0.255684
+demod,synth_cells,27913
+demod,timed_endpoints,21650
+demod,wire_length_um,3.70116e+06
 engine,bench_cycles,111788
 engine,bench_segment_cycles,1024
 engine,cell_area_um2,220493

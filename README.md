@@ -10,7 +10,7 @@ The routed block (run demod-r24): the two north engines at the north edge with t
 
 The RTL changed after the last sign-off: commit 1f6ab0b sets `IRQ_STATUS.FRAME_END` on every transfer of the frame's last soft bit and has the back end take the header angle before tracking starts, and commit fdfa2d3 lets its header command act only in the back end's idle state. The layouts that were signed off (engine-f11 and demod-r24, below) are of the RTL before them, and the layout of the present RTL is not signed off yet.
 
-- Present RTL, top: run demod-r27 (runs/demod-r27.rst), `make signoff` from an empty build folder at commit 200c3e9, reached 0 routing markers and no gate at or over the predicted antenna ratio of 150 after detailed routing, with setup at -2.576 ns at slow; global route had an overflow of 7 at -0.831 ns (demod-r24: 0 at -1.594 ns). Every failing path ran through one weak driver of a long routed wire (the worst a `sg13g2_nand4_1` of the readout lane's multiplexer, 0.52 pF round a bank row to `ro_data[15]`), and the repair stage's sizing stopped at -1.605 ns. Commit ab92135 gives such drivers a `sg13g2_buf_8` in the repair stage, as the budget stage did. Runs demod-r28 and demod-r29 (runs/demod-r28.rst, runs/demod-r29.rst) went on from demod-r27's routed database and did not finish the repair stage: its incremental detailed route took 2 h 32 min in demod-r28 and, with the placed cells locked during hold repair (commit a6bcad9), 11,824 s in demod-r29, of which one worker of the router's first guides-tiles iteration took 1 h 45 min. Commit 3956bd4 cuts the guides into pieces of ten gcells before each route of the stage; in probes on the same database the route then took 5,501 s at 8 threads and the antenna repair with both its rounds 801 s (demod-r28's first round alone: 1 h 39 min, demod-r29's 1,463 s); run demod-r30, the first flow run with it, repeated the probe's first route iterations and was stopped in its third. So the top of the present RTL is not signed off and the routed timing with the new buffers is not measured.
+- Present RTL, top: run demod-r31 (runs/demod-r31.rst), `make -j2 THREADS=4 signoff SIGNOFF_ARGS=--record` at commit cbc0b5d, which went on from the repair stage on a copy of the build folder of runs demod-r27 and demod-r30 (synthesis to detailed route are demod-r27's, from an empty build folder at commit 200c3e9). `signoff run`: SIGNOFF FAIL, 29 checks passed and one failed, `electrical`: one net, `u_crossbar.g_bank[1].u_slice.readout_served` (a flop's Q), carries 566.7 fF at slow against 300, and its 8 loads see 3.684 ns of slew at slow against 2.507. Its capacitance was 0.077 pF after the repair stage and 0.478 pF after the ECO's final session, whose second antenna round put a diode on it and routed it again about six times as long; no step of the flow reads slew and capacitance after an antenna round. Every other check passed, DRC, LVS, equivalence, antennas and timing among them: setup +0.256 ns at slow (demod-r27 after detailed route: -2.576 ns; the 21 `sg13g2_buf_8` of commit ab92135 and the repair took it to -0.170 ns, the budget stage's last one to +0.256 ns), hold +0.080 ns, power 77.052 mW. The own checks passed, among them the strict antenna reading of the top's GDS (0 gates reported; demod-r24 had 5 over 200) and the spread of the engines' clk-pin insertion (0.095 ns at slow, 0.039 ns at fast; demod-r24: 0.322 ns at slow). The repair stage took 7,116 s, its detailed route about 90 minutes at 12 threads with the guides cut (demod-r29: 11,824 s), the ECO 5,511 s and the budget stage 525 s. So the top of the present RTL is not signed off; one net stands between it and sign-off. runs/signoff.csv holds demod-r31's figures, as `signoff run --record` wrote them.
 - Engine, run engine-f13 (the engine of demod-r27): SIGNOFF PASS with 27 checks, and `signoff run --release` SIGNOFF PASS with 28. Setup +2.205 ns at slow, +2.836 ns at typ, +3.197 ns at fast; hold +0.173, +0.091 and +0.038 ns; drop 0.038%; power 4.97 mW; the strict antenna reading passes. Its final.def is byte for byte engine-f12's (run demod-r25).
 - The AXI4-Lite and `irq` pins stand on the north edge, not on the west edge that the floorplan requirement gives (`signoff/pending`, `pin_edges`): on the west edge they fit only below the sample SRAM, and three arrangements there overflowed by 52 to 621 at global route with setup 2.4 to 3.9 ns short (runs demod-r25 and demod-r26, runs/demod-r25.rst), against an overflow of 7 and -0.831 ns with the pins on the north edge. CI's floorplan check and the target check hold the pins to the west edge and print this as a listed miss.
 
@@ -44,7 +44,7 @@ The history of earlier runs is in runs/README.rst.
 
 Closed: the specification, interface, integration and review documents; the reference model; the RTL, frozen, with the two fixes of commit 1f6ab0b; the testbench (12 runs pass at both levels, with the frame-end sweep and the header-phase check; coverage 99.7% of lines and 99.0% of branches at the top, in CI of commit 200c3e9; mutants 29 of 30 and 14 of 20 in control at the engine, 27 of 30 and 16 of 20 at the top, each survivor listed with its reason in the specification's Verification section); the engine's sign-off on the present RTL (engine-f13, also under `--release`); the hand-off views of the previous sign-off (`make handoff RUN=demod-r24`: 35 files with their manifest; the stand-alone SDC times both final databases to the project's figures within 1 ps at every mode and corner).
 
-Open: sign-off of the top on the present RTL (runs demod-r28 and demod-r29, on demod-r27's routed database, did not finish the repair stage); the pin edges (`signoff/pending`, `pin_edges`: the AXI4-Lite and `irq` pins on the north edge after three west-edge arrangements missed at global route); the strict antenna reading of the top, which demod-r24 missed (5 gates over 200) and the flow now predicts on every routed net (demod-r27: 143 gates given a diode at 150 or more, none left); the clk-pin insertion spread at slow (demod-r24: 0.322 ns against 0.300; the tree now weighs it, demod-r27 gave no engine a buffer); engine 2's partners arrive early and the tree cannot advance an engine; release 1.0, which stands on those. Known weaknesses: the repair stage's `repair_timing` adds no buffer, and since commit ab92135 the stage puts a `sg13g2_buf_8` beside weak drivers of long routes on failing paths first (-0.725 ns in demod-r24, -1.605 ns on the readout port's `ro_data` in demod-r27 without it), whose effect on the routed timing is not measured yet; the repair stage's incremental detailed route took 2 h 32 min in demod-r28 and 11,824 s in demod-r29, against 1,260 to 1,380 s for demod-r24's whole repair stage: the placement after the repair, with 289 delay buffers and 351 further cells, routes more slowly than the one before it (a fresh route of it stood at 1,498 violations after four iterations, the detailed-route stage's at 241), its optimization iterations run one worker alone for 3 to 10 minutes in the crossbar channel, and the guides-tiles worker that took 1 h 45 min came from whole guide rectangles, which commit 3956bd4 cuts, measured in a probe only; the repair after routing and its ECO time the nets they create without wires, with margins of 0.10 ns for hold and 0.1 ns for setup derived from the measured gaps (specification, ECO margins); the budget stage keeps a margin of 0.03 ns for the engines' ports and left one, engine 2's `eng_done`, 0.022 ns short of it (flat timing passes it); the L corridors that keep detoured nets off the banks are laid by rule; the detailed router's last iterations can run one worker alone for 15 to 45 minutes (demod-r17 to demod-r19); one tie cell per tied pin makes 5,583 ties at the top (specification, Cell count); `optimize_mirroring` still runs in detailed placement and at the tree, where run engine-f10 saw no change over four environments but whose tie is the same as the scan-repair stage's.
+Open: sign-off of the top on the present RTL (run demod-r31 failed only `electrical`, on the one net that the ECO's second antenna round routed again; it needs a scripted ECO on the routed database, and the antenna rounds a reading of slew and capacitance); the pin edges (`signoff/pending`, `pin_edges`: the AXI4-Lite and `irq` pins on the north edge after three west-edge arrangements missed at global route); the strict antenna reading of the top, which demod-r24 missed (5 gates over 200) and demod-r31's GDS passes (0 gates reported), open until a signed-off layout has it; the clk-pin insertion spread at slow (demod-r24: 0.322 ns against 0.300; demod-r31: 0.095 ns), open on the same terms; engine 2's partners arrive early and the tree cannot advance an engine; release 1.0, which stands on those. Known weaknesses: the repair stage's `repair_timing` adds no buffer, and since commit ab92135 the stage puts a `sg13g2_buf_8` beside weak drivers of long routes on failing paths first (-0.725 ns in demod-r24, -1.605 ns on the readout port's `ro_data` in demod-r27 without it); in demod-r31 the repair stage reached -0.170 ns with them and the budget stage +0.256 ns; the repair stage's incremental detailed route took 2 h 32 min in demod-r28 and 11,824 s in demod-r29, against 1,260 to 1,380 s for demod-r24's whole repair stage: the placement after the repair, with 289 delay buffers and 351 further cells, routes more slowly than the one before it (a fresh route of it stood at 1,498 violations after four iterations, the detailed-route stage's at 241), its optimization iterations run one worker alone for 3 to 10 minutes in the crossbar channel, and the guides-tiles worker that took 1 h 45 min came from whole guide rectangles, which commit 3956bd4 cuts (demod-r31: the route about 90 minutes at 12 threads, that iteration 10 min 51 s, the stage 7,116 s); the repair after routing and its ECO time the nets they create without wires, with margins of 0.10 ns for hold and 0.1 ns for setup derived from the measured gaps (specification, ECO margins); the budget stage keeps a margin of 0.03 ns for the engines' ports and left one, engine 2's `eng_done`, 0.022 ns short of it in demod-r24 (flat timing passes it; demod-r31 left none short); the L corridors that keep detoured nets off the banks are laid by rule; the detailed router's last iterations can run one worker alone for 15 to 45 minutes (demod-r17 to demod-r19); one tie cell per tied pin makes 5,583 ties at the top (specification, Cell count); `optimize_mirroring` still runs in detailed placement and at the tree, where run engine-f10 saw no change over four environments but whose tie is the same as the scan-repair stage's.
 
 ### RTL freeze
 
