@@ -154,8 +154,8 @@ build/engine/final.odb build/engine/final.def &: build/engine/global_route.odb b
 # leaves shorted gets a second route (flow/route_fix.tcl). An ECO then routes detoured nets again (PART=eco_route)
 # and repairs what the routed database still misses in the repair stage's way (PART=eco_hold, eco_final), and its
 # own shorted nets get a second route too, after the engines' port budgets and the last setup misses are repaired
-# (flow/budget_repair.tcl). The detailed-route stage writes final.*, which this rule keeps as the routed database
-# for the repair stage.
+# (flow/budget_repair.tcl); that last session (PART=eco) also repairs the nets over the slew or capacitance limit.
+# The detailed-route stage writes final.*, which this rule keeps as the routed database for the repair stage.
 build/demod/routed.odb: build/demod/global_route.odb build/demod/stamps/detail_route
 	$(call openroad,detail_route,demod,,,$(route_threads_demod))
 	mv build/demod/final.odb build/demod/routed.odb
@@ -219,7 +219,7 @@ build/demod/repair/budget/final.odb: build/demod/route_budget_hold.odb
 
 build/demod/final.odb build/demod/final.def &: build/demod/repair/budget/final.odb build/demod/stamps/route_fix
 	$(call restore_repair,budget)
-	$(call openroad,route_fix,demod,,_eco,$(route_threads_demod))
+	$(call openroad,route_fix,demod,PART=eco,_eco,$(route_threads_demod))
 
 # GDS from the final DEF, the kit's cells and SRAMs and, at the top, the engine's own GDS
 build/%/final.gds: build/%/final.def build/%/stamps/gds $$(gds_blocks_$$*) $$(gds_lefs_$$*)
