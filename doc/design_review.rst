@@ -131,8 +131,8 @@ The plan was reviewed against the targets before design work began, by reading i
      - The repair stage's reroutes leave SRAM inputs over the strict antenna ratio
      - On the top's GDS of run demod-r22 the strict reading finds six SRAM input gates over 200, up to 267.4 on bank 1's ``B_ADDR[6]``. Each route climbs to Metal4 or Metal5 at its driver and comes down in stages to the pin, so the gate holds all the lower metal before the driver's diffusion joins. The router's check counts that diffusion wherever it joins and passes them.
      - serious
-     - ``scripts/antenna_predict.py`` predicts the strict reading of every gate on the nets into SRAM inputs and on the input ports' nets, and each gate at 150 or more gets a diode beside it in every routed antenna round (``repair_routed_antennas``).
-     - Probe on demod-r22's final database: the prediction matched the deck's three flagged pins within 1.2, one round of 14 diodes cleared them, and the deck then flagged a port's input buffer at 233.8 (predicted 234.3), which the port nets' prediction now covers. Run demod-r24, the first full run of that flow: no SRAM input over 200 in the strict reading of its GDS, but 5 gates on nets that the prediction does not cover over 200, one at 232.3 (a budget delay cell on an engine output). Open.
+     - ``scripts/antenna_predict.py`` predicts the strict reading of every gate of every routed net, and each gate at 150 or more gets a diode beside it in every routed antenna round (``repair_routed_antennas``).
+     - Probe on demod-r22's final database: the prediction matched the deck's three flagged pins within 1.2, one round of 14 diodes cleared them, and the deck then flagged a port's input buffer at 233.8 (predicted 234.3), which the port nets' prediction now covers. Run demod-r24, the first full run of that flow: no SRAM input over 200 in the strict reading of its GDS, but 5 gates on nets that the prediction does not cover over 200, one at 232.3 (a budget delay cell on an engine output). Run demod-r32, with the prediction on every net: the strict reading of the top's GDS reports no gate, and sign-off passes. Passes.
    * - R21
      - A gated SRAM could be clocked past its gate
      - The repair stage's clock balancing offered every SRAM the free tree's nets, and in run demod-r20 it moved the symbol buffers' four clock pins off the back end's gated branch. Sign-off's equivalence and RTL checks failed on them.
@@ -144,7 +144,7 @@ The plan was reviewed against the targets before design work began, by reading i
      - The tree builder balances an engine's clk pin only against the other macros. On the tree of demod-r22, on placement estimates, the top's registers that talk to engine 1 arrived 0.230 ns after engine 1's at slow and 0.109 ns at fast, and only a buffer that the budget stage added after routing kept the boundary skew inside 0.3 ns (0.185 ns at slow on the final database).
      - moderate
      - The tree stage measures each engine against its partner registers at slow and fast and delays an early engine's clk pin there. The budget stage only reports the figures.
-     - Tree stage of run demod-r23: engine 1 took three buffers, from +0.457 and +0.219 ns to +0.055 and +0.063 ns at slow and fast, engine 0 two, and engines 2 and 3 stood within 0.04 ns. After routing, in run demod-r24 on sign-off's files, every engine meets 0.3 ns at slow and fast (worst 0.209 ns, engine 2 at slow), but the four clk pins spread 0.322 ns at slow against the project's 0.300. Open.
+     - Tree stage of run demod-r23: engine 1 took three buffers, from +0.457 and +0.219 ns to +0.055 and +0.063 ns at slow and fast, engine 0 two, and engines 2 and 3 stood within 0.04 ns. After routing, in run demod-r24 on sign-off's files, every engine meets 0.3 ns at slow and fast (worst 0.209 ns, engine 2 at slow), but the four clk pins spread 0.322 ns at slow against the project's 0.300. Run demod-r32 on sign-off's files: every engine within 0.3 ns (worst 0.276 ns, engine 2 at slow), the clk pins 0.095 ns apart at slow and 0.039 ns at fast. Passes.
    * - R23
      - The top's global route overflows
      - Demod-r22's global route left an overflow of 199, which the detailed router cleared. On the same flow in run demod-r23, 57 of 169 lay over the sample SRAM, where the AXI nets from pins behind it crossed, and 72 in the channel at the gap mouths.
@@ -174,7 +174,7 @@ The plan was reviewed against the targets before design work began, by reading i
      - After global placement of run demod-r24 the sample SRAM's 204 tie cells stood up to 870 um from their pins, where the logic beside the SRAM had pushed them; after routing two of those SRAM inputs were over the slew limit in the flow's reading (``A_BIST_DIN[16]``, 0.74 ns against 0.60), and on demod-r22 one was over the strict antenna ratio (``A_BIST_BM[16]``, 205.2).
      - moderate
      - The detailed-placement stage moves every tie cell more than 20 um from its loads onto them before legalization, and reports the farthest tie after it.
-     - Probe on demod-r24's global placement: 702 of 6,103 ties moved, the farthest 111.9 um from its loads after legalization, timing unchanged. No full run of that change yet.
+     - Probe on demod-r24's global placement: 702 of 6,103 ties moved, the farthest 111.9 um from its loads after legalization, timing unchanged. Run demod-r32: 758 of 6,104 ties moved, the farthest 124.1 um from its loads; sign-off's electrical check passes.
    * - R28
      - The ECO stopped on a macro's bus-bit pin
      - The ECO's first session of run demod-r24 looked up the pins of the electrical report with their brackets escaped and did not find ``u_sample_buffer.u_sram.u_macro/A_BIST_DIN[16]``, so make stopped after 7,546 s.
@@ -193,3 +193,9 @@ The plan was reviewed against the targets before design work began, by reading i
      - moderate
      - The back end's CORDIC takes the header cell's angle while the neighbours are read, and the NCO starts at the estimate's phase plus that angle (commit 1f6ab0b).
      - Bench run ``back_end``: three locks with three Phi, each read at the first ``STATUS`` that shows tracking, once with an ABORT and once with a missing strobe at that point; seven reads failed before 1f6ab0b, and all pass since.
+   * - R31
+     - An antenna round routes a net again as a detour
+     - Each antenna round gives the nets that take a new diode a new global route with congestion allowed, and no stage read slew and capacitance after it. In run demod-r31 the ECO's second antenna round routed bank 1's ``readout_served`` (a flop's output with 8 loads) again about six times as long, and sign-off failed ``electrical``: 566.7 fF against 300 fF and 3.684 ns of slew against 2.507 ns at slow.
+     - serious
+     - The flow's last session reads every pin against the slew and capacitance limits on the budget stage's extraction at slow: a net whose guides are a detour is routed again in a corridor through the nearest gap, any other net that a cell drives gets a ``sg13g2_buf_8`` beside its driver, and the pins still over a limit on the session's own extraction are printed (commit 1e4d8e1).
+     - Run demod-r32: the session found that net alone (2,362 um of guides for 328 um) and routed it in a corridor, from 0.4897 to 0.0780 pF in the slow extraction; sign-off's ``electrical`` passes all 19 items. Passes. One round only: a buffer beside the driver leaves a long wire's capacitance on the buffer, and what the round leaves goes to sign-off.

@@ -3,7 +3,7 @@ Integration
 
 The demodulator is handed to the chip as one hard block, ``demod``, in IHP SG13G2. It is 3152 x 1970 um, runs on one core clock of 115.2 MHz at its west edge, takes a register clock phase and two resets beside it, and is powered through TopMetal2 straps that run across its whole width. Inside it are four copies of the hardened hypothesis engine ``hyp_engine`` and 11 SRAMs from the kit. This guide gives what you need to place, power, clock, reset and test the block, and to time it at its ports. What the ports and registers do is in the interface document, and the plan with its derived sizes is in the specification.
 
-The figures below come from the last signed-off build, runs engine-f11 and demod-r24 (runs/demod-r24.rst), which pass ``signoff run --release`` at both levels, and the hand-off views from ``make handoff RUN=demod-r24``. That build is of the RTL before commit 1f6ab0b, which sets ``IRQ_STATUS.FRAME_END`` on every transfer of the last soft bit and writes ``HEADER_PHASE`` before tracking starts. The block of the present RTL (run demod-r27) is not signed off yet, and its engine (run engine-f13) is, with SIGNOFF PASS under ``--release``. The pins and the floorplan are the same in both.
+The figures below come from the signed-off build of the present RTL, runs engine-f14 and demod-r32 (runs/demod-r32.rst), which pass ``signoff run`` at both levels, and the hand-off views from ``make handoff RUN=demod-r32``. The engine's layout is byte for byte that of run engine-f13, which also passes ``signoff run --release``; the block's release reading has not been run.
 
 Outline and orientation
 -----------------------
@@ -56,7 +56,7 @@ The block has 165 signal pins, 39 on the west edge, 115 on the north edge and 11
      - x = 2187.84 to 2424.48
      - Metal2, Metal4
 
-West pins are counted from south to north, and north and south pins from west to east. The spans are those of run demod-r24's final database; since run demod-r23 the AXI pins stand on the north edge above the register logic instead of on the west edge that the requirement gives, because in front of the west edge's north half the sample SRAM blocks every layer below TopMetal1 and below it the pins congest the passage to the west column (the specification's floorplan gives the figures). The departure is listed in ``signoff/pending``. ``make handoff`` writes every pin's edge, index, layer and centre from the final database to ``demod_pin_order.csv``, and the engine's to ``engine_pin_order.csv``. Take the positions from the files that it writes. The soft-bit pins lie between the south engines and the symbol buffers, so their span follows the engines' width.
+West pins are counted from south to north, and north and south pins from west to east. The spans are those of run demod-r32's final database; since run demod-r23 the AXI pins stand on the north edge above the register logic instead of on the west edge that the requirement gives, because in front of the west edge's north half the sample SRAM blocks every layer below TopMetal1 and below it the pins congest the passage to the west column (the specification's floorplan gives the figures). The departure is listed in ``signoff/pending``. ``make handoff`` writes every pin's edge, index, layer and centre from the final database to ``demod_pin_order.csv``, and the engine's to ``engine_pin_order.csv``. Take the positions from the files that it writes. The soft-bit pins lie between the south engines and the symbol buffers, so their span follows the engines' width.
 
 The ports, their clocks and their budgets are:
 
@@ -167,18 +167,18 @@ The static IR-drop limit of 3% is shared between the levels, because their drops
      - Run
    * - Assembled block, its own grid
      - 2%
-     - 0.227% (2.72 mV)
-     - demod-r24
+     - 0.294% (3.52 mV)
+     - demod-r32
    * - Engine, its own grid
      - 1%
      - 0.038%
-     - engine-f11
+     - engine-f14
    * - Both
      - 3%
-     - 0.265%
-     - demod-r24 with engine-f11
+     - 0.332%
+     - demod-r32 with engine-f14
 
-Sign-off computes the drop with ideal supplies on the TopMetal2 straps, so the drop in your grid up to those straps comes on top of these figures. The power behind them is 77.0 mW (clock 29.0 mW, SRAMs and engines 23.1 mW), at the typical corner on the testbench's workload run (run demod-r24). Both figures are estimates, for the reasons given under SRAM views.
+Sign-off computes the drop with ideal supplies on the TopMetal2 straps, so the drop in your grid up to those straps comes on top of these figures. The power behind them is 77.05 mW (the SRAMs 3.2 mW and the four engines 19.9 mW of it), at the typical corner on the testbench's workload run (run demod-r32). Both figures are estimates, for the reasons given under SRAM views.
 
 Clocks
 ------
@@ -196,12 +196,12 @@ Clocks
      - port ``clk``
      - 8.68 ns
      - ``func``
-     - 4.233 ns (run demod-r24)
+     - 4.232 ns (run demod-r32)
    * - ``reg_clk``
      - output of the register clock gate, enabled by ``reg_phase``
      - 17.36 ns
      - ``func``
-     - 4.214 ns (run demod-r24)
+     - 4.112 ns (run demod-r32)
    * - ``scan_clk``
      - port ``clk``
      - 40 ns
@@ -212,7 +212,7 @@ The core clock enters at the ``clk`` pin, at the middle of the west edge (y = 97
 
 The register clock is made inside the block. ``reg_clk`` is ``clk`` passed through a latch-based clock gate in ``clock_reset`` whose enable is ``reg_phase`` and whose test enable is ``scan_en``. When ``reg_phase`` is high in a ``clk`` cycle, the next rising edge of ``clk`` is also a rising edge of ``reg_clk``. Your clock controller must drive ``reg_phase`` from a ``clk`` register, high in every second cycle, in the cycle before each rising edge of the fabric's 57.6 MHz clock. The block's register clock is then in phase with the fabric's whatever the resets do, and the AXI4-Lite paths have their budget of 7.8 ns at each end of the 17.36 ns period. ``reg_phase`` is timed against ``clk`` like a sample input (3.5 ns). The constraints describe ``reg_clk`` as a generated clock at the gate's ``GCLK`` pin (``u_clock_reset.u_reg_gate.u_cell/GCLK``) with the edges 1, 2 and 5 of ``clk``, so it keeps the high pulse of ``clk``. Every path between ``clk`` and ``reg_clk`` is timed as synchronous, without exceptions. If ``reg_phase`` stays low, ``reg_clk`` stops and the AXI4-Lite port does not answer, while the core runs on.
 
-The AXI4-Lite master must run on the fabric's 57.6 MHz clock, with its registers clocked at the arrival of ``reg_clk`` inside the block (4.214 ns at slow in run demod-r24).
+The AXI4-Lite master must run on the fabric's 57.6 MHz clock, with its registers clocked at the arrival of ``reg_clk`` inside the block (4.112 ns at slow on average in run demod-r32).
 
 Resets
 ------
@@ -265,16 +265,16 @@ The block has full scan with mux-D flops, eight chains and one shift mode. Funct
      - ``scan_clk``, 40 ns
      - straight to the flops, held high
 
-Chain k (0 to 7) runs from ``scan_in[k]`` through 520 or 521 of the top's flops and a lockup latch into chain k mod 2 of engine k / 2 (rounded down), whose 524 flops end at the engine's ``scan_out`` and so at the block's ``scan_out[k]``. A chain holds 1,044 or 1,045 flops (run demod-r22), and lockup latches stand where a chain crosses from one branch of the clock tree into another. The synchronizers' flops lead their chains, so no chain ends on a synchronizer's first stage. The stitch stage lists every element of every chain in shift order from ``scan_in``, in ``build/demod/reports/scan_chains.txt`` (the engines' elements as ``INSTANCE/NAME``) and ``build/engine/reports/scan_chains.txt``. ``make handoff`` does not copy these lists, so take them from the build.
+Chain k (0 to 7) runs from ``scan_in[k]`` through 521 or 522 of the top's flops and a lockup latch into chain k mod 2 of engine k / 2 (rounded down), whose 524 flops end at the engine's ``scan_out`` and so at the block's ``scan_out[k]``. A chain holds 1,045 or 1,046 flops (run demod-r32), and lockup latches stand where a chain crosses from one branch of the clock tree into another. The synchronizers' flops lead their chains, so no chain ends on a synchronizer's first stage. The stitch stage lists every element of every chain in shift order from ``scan_in``, in ``build/demod/reports/scan_chains.txt`` (the engines' elements as ``INSTANCE/NAME``) and ``build/engine/reports/scan_chains.txt``. ``make handoff`` does not copy these lists, so take them from the build.
 
-In run demod-r24 every chain traced from ``scan_in`` to ``scan_out`` as the chain report gives it and flushed bit for bit at 40 ns on the final netlists, with ``scan_in`` changed and ``scan_out`` read at the falling edge. Shift setup has +17.251 ns at slow and shift hold +0.088 ns at fast, and the shift port skew is 0.279 ns against 1.2 ns.
+In run demod-r32 every chain traced from ``scan_in`` to ``scan_out`` as the chain report gives it and flushed bit for bit at 40 ns on the final netlists, with ``scan_in`` changed and ``scan_out`` read at the falling edge. Shift setup has +17.365 ns at slow and shift hold +0.082 ns at fast, and the shift port skew is 0.382 ns against 1.2 ns.
 
 The project constrains and simulates the shift alone. It has no capture-mode constraints and no test patterns, and sign-off compares the netlist with the RTL only with ``scan_en`` and ``test_mode`` at 0. The SRAMs are not on the chains, and their wrappers tie the BIST inputs inactive, so the block gives no memory test access.
 
 Constraints and corners
 -----------------------
 
-The block's constraints are arranged by mode, in one SDC for each. ``make handoff`` writes them as ``demod_func.sdc`` and ``demod_shift.sdc`` in ``build/handoff/``, standing alone. The project's own files take the mean clock arrival at the registers from the sign-off tool, and the hand-off files give that arrival as a number, so they read in any STA tool without it.
+The block's constraints are arranged by mode, in one SDC for each. ``make handoff`` writes them for each corner as ``demod_<mode>_<corner>.sdc`` in ``build/handoff/demod/``, standing alone. The project's own files take the mean clock arrival at the registers from the sign-off tool. The hand-off files name the clock pin that arrives nearest that mean at their corner as the budgets' reference pin, so they read in any STA tool without it and hold for that corner alone.
 
 .. list-table::
    :header-rows: 1
@@ -332,31 +332,31 @@ The kit's extraction rules are nominal only, so the slow and fast parasitics sca
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Worst slack (ns), run demod-r24
+   * - Worst slack (ns), run demod-r32
      - slow
      - typ
      - fast
    * - ``func`` setup
-     - +0.118
-     - +1.734
-     - +2.418
+     - +0.256
+     - +1.447
+     - +2.130
    * - ``func`` hold
-     - +0.227
-     - +0.145
-     - +0.088
+     - +0.205
+     - +0.135
+     - +0.082
    * - ``shift`` setup
-     - +17.251
-     -
-     -
+     - +17.365
+     - +18.223
+     - +18.743
    * - ``shift`` hold
-     - +0.227
-     - +0.145
-     - +0.088
+     - +0.205
+     - +0.135
+     - +0.082
 
 Engine abstract and budgets
 ---------------------------
 
-The engine is handed over as its abstract (``hyp_engine.lef``), its timing views at the three corners (``hyp_engine_slow.lib``, ``hyp_engine_typ.lib``, ``hyp_engine_fast.lib``, written from the routed engine without input drivers), its GDS, netlist and functional SDC. It is 838.08 x 480.06 um (run engine-f11), with all 332 signal pins on its south edge on Metal2 and Metal4, the clock pin in the middle, and its supply pins on Metal5. The abstract obstructs Metal1 to Metal4 and carries antenna figures for its pins. In the block the north engines are placed R0 and the south engines MX, so the pins of every copy face the banks, in the same order, and the two engines of a row stand 39.84 um apart (run demod-r24).
+The engine is handed over as its abstract (``hyp_engine.lef``), its timing views at the three corners (``hyp_engine_slow.lib``, ``hyp_engine_typ.lib``, ``hyp_engine_fast.lib``, written from the routed engine without input drivers), its GDS, netlist and functional SDC. It is 838.08 x 480.06 um (run engine-f14), with all 332 signal pins on its south edge on Metal2 and Metal4, the clock pin in the middle, and its supply pins on Metal5. The abstract obstructs Metal1 to Metal4 and carries antenna figures for its pins. In the block the north engines are placed R0 and the south engines MX, so the pins of every copy face the banks, in the same order, and the two engines of a row stand 39.84 um apart (run demod-r32).
 
 One set of port budgets holds at all four placements. Every engine port is registered at the engine's side, and each budget is counted from the mean clock arrival at the engine's registers.
 
@@ -368,24 +368,24 @@ One set of port budgets holds at all four placements. Every engine port is regis
      - Dir
      - Budget at the engine's pin
      - Top's share
-     - Flat timing, run demod-r24
+     - Flat timing, run demod-r32
    * - ``ret_data``, ``corr_*``, ``cfg_*``, ``eng_start``, ``eng_abort``, ``rst_n``, ``scan_in``
      - in
      - arrive by 3.5 ns after the edge
      - 3.5 ns from its register
-     - latest 3.134 ns at slow, earliest +0.012 ns at fast
+     - latest 2.979 ns at slow, earliest +0.034 ns at fast
    * - ``req_*``, ``cand_*``, ``eng_done``, ``eng_saturated``, ``scan_out``
      - out
      - valid by 4.0 ns after the edge
      - 8.68 - 4.0 - 0.26 = 4.42 ns to its register
-     - required from 5.264 ns at slow, no hold needed past -0.030 ns at fast
+     - required from 5.663 ns at slow, no hold needed past -0.023 ns at fast
 
-The engine's own SDC states these as an input delay of 3.5 ns and an output delay of 4.68 ns. It takes the mean clock arrival from the sign-off tool, as the project's top-level files do. Sign-off times the top with the engines as their Liberty views, so its figures for paths that end or start inside an engine rest on the abstract. The project's flat timing, on the netlists and extracted parasitics of both levels, gives the figures in the table. In the same run each engine's registers were clocked within 0.209 ns of the top's registers that talk to them at slow (engine 2) and 0.100 ns at fast, and the four engine clock pins within 0.322 ns of each other at slow, over the project's 0.300 ns (engine 1's clk pin carries three delay buffers from the tree stage), and 0.132 ns at fast.
+The engine's own SDC states these as an input delay of 3.5 ns and an output delay of 4.68 ns. It takes the mean clock arrival from the sign-off tool, as the project's top-level files do. Sign-off times the top with the engines as their Liberty views, so its figures for paths that end or start inside an engine rest on the abstract. The project's flat timing, on the netlists and extracted parasitics of both levels, gives the figures in the table. In the same run each engine's registers were clocked within 0.276 ns of the top's registers that talk to them at slow (engine 2) and 0.133 ns at fast (engine 2), and the four engine clock pins within 0.095 ns of each other at slow and 0.039 ns at fast.
 
 Latency table
 -------------
 
-Read data reach every engine from every bank six cycles after the request. The crossbar is a fixed rotation without arbitration, so the latency is the same for all 32 engine-bank pairs, and no stage can be added to it. The testbench run ``test=latency`` checks the six cycles at the engines' ports for every pair. The latency table (Read path slack), generated from flat timing, gives the worst request and return slack of each pair at both corners. In run demod-r24 every pair meets setup and hold. The worst return setup is +0.458 ns at slow (engine 0 and bank 7), request setup is at least +2.942 ns at slow, and request and return hold at fast are at least +0.088 ns and +0.114 ns.
+Read data reach every engine from every bank six cycles after the request. The crossbar is a fixed rotation without arbitration, so the latency is the same for all 32 engine-bank pairs, and no stage can be added to it. The testbench run ``test=latency`` checks the six cycles at the engines' ports for every pair. The latency table (Read path slack), generated from flat timing, gives the worst request and return slack of each pair at both corners. In run demod-r32 every pair meets setup and hold. The worst return setup is +0.381 ns at slow (engine 0 and bank 6), request setup is at least +2.555 ns at slow, and request and return hold at fast are at least +0.082 ns and +0.135 ns.
 
 SRAM views
 ----------
@@ -411,64 +411,25 @@ The block holds 11 SRAMs from the kit's ``sg13g2_sram`` library, each behind a w
 
 The kit ships Liberty views of both macros at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C``, with timing tables at each corner. It has no view at -40 C, so the fast corner pairs the SRAMs at -55 C with standard cells at -40 C, and fast-corner hold at the SRAM pins rests on that mixed corner. The macros' internal power is given as scalars, without slew or load, and the block's power is taken at the typical corner alone. The LEF abstracts give the pins with their antenna figures, obstructions on Metal1 to Metal4 and the supply pins on Metal4, but no supply grid inside the macro. The IR-drop analysis therefore stops at the SRAMs' supply pins, and DRC and LVS treat the SRAMs as the kit's black boxes, unchecked inside. Some of the SRAMs' leaf cells are empty in the kit's own GDS, and the block's GDS keeps them as the kit has them (run demod-r4).
 
-The power of 78.1 mW and the IR-drop figures are therefore estimates. So are the fast-corner hold figures at the SRAM pins, and the top's sign-off figures for paths through the engines, which rest on the engine's abstract.
+The power of 77.05 mW and the IR-drop figures are therefore estimates. So are the fast-corner hold figures at the SRAM pins, and the top's sign-off figures for paths through the engines, which rest on the engine's abstract.
 
 Hand-off files
 --------------
 
-``make handoff`` builds both levels to GDS and collects the views in ``build/handoff/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 58
-
-   * - Built as
-     - Level
-     - Contents
-   * - ``build/demod/final.gds``
-     - block
-     - Assembled layout, with the engines' GDS and the kit's cells and SRAMs merged in
-   * - ``build/demod/final.v``
-     - block
-     - Netlist, with the four engines as ``hyp_engine`` instances
-   * - ``build/demod/final.spef``
-     - block
-     - Nominal extraction of the block's own routes, the engines' insides excluded
-   * - ``demod_func.sdc``, ``demod_shift.sdc``
-     - block
-     - Stand-alone constraints of the two modes
-   * - ``build/engine/views/hyp_engine.lef``
-     - engine
-     - Abstract
-   * - ``build/engine/views/hyp_engine_*.lib``
-     - engine
-     - Timing views at slow, typ and fast
-   * - ``build/engine/final.gds``, ``build/engine/final.v``
-     - engine
-     - Layout and netlist
-   * - ``constraints/engine_func.sdc``
-     - engine
-     - Functional constraints with the port budgets
-   * - ``demod_pin_order.csv``, ``engine_pin_order.csv``
-     - both
-     - Edge pin orders, written from each level's final database
-   * - Latency table (Read path slack)
-     - block
-     - Request and return slack of the 32 engine-bank pairs, kept in ``doc/handoff/`` and not copied
-
-The block's and the engine's GDS and netlist carry the same file names in ``build/``, so take each from its own level's folder. The hand-off set holds no abstract or timing model of the assembled block itself, no parasitics of the engine, and no slow or fast extraction.
+``make handoff RUN=NAME`` collects the views of a signed-off run in ``build/handoff/`` with a manifest: for the block and for the engine the GDS, abstract, netlist, Liberty and SPEF of each corner and stand-alone SDC of each mode and corner, with the engine's port budgets, the edge pin orders and the latency table. The hand-off document (Hand-off views) lists each file and how it is made. For run demod-r32 it wrote 35 files, and the stand-alone SDC times both final databases to the project's figures within 1 ps at every mode and corner. ``doc/handoff/`` keeps the latency table and both pin orders from that set.
 
 Known weaknesses and open items
 -------------------------------
 
-Two own targets are open. The project's pending list holds the strict antenna reading of the block's GDS: under a strict copy of the kit's antenna deck, 5 gates read over the ratio of 200 and one of them over the 220 that may stand, a delay cell on engine 0's output ``cand_mag[12]`` at 232.3 (run demod-r24). None is an SRAM input: the flow's prediction now gives those a diode, but it does not yet cover nets that an engine or a standard cell drives. The sign-off antenna check passes. The four engines' clk pins spread 0.322 ns at slow against the project's 0.300 ns, while every engine meets the boundary skew to its partners.
+One own target is open, the pin edges: the AXI4-Lite and ``irq`` pins stand on the north edge instead of the west edge (see Pins). The strict reading of the block's GDS under a stricter copy of the kit's antenna deck reports no gate in run demod-r32, and the four engines' clk pins spread 0.095 ns at slow against the project's 0.300 ns.
 
 The other weaknesses that concern you, from the README's Status section and the runs:
 
-- The database of run demod-r24 came from two make invocations in one build folder (the first stopped in the ECO on a fault that was then fixed), so ``make signoff`` has not yet run end to end in one invocation.
-- The engine's rebuilds gave two layouts until the scan-repair stage stopped running ``optimize_mirroring`` (run engine-f10); since then two chains and run engine-f11 gave one layout, but detailed placement and the tree stage still run it.
-- The repair after routing and its ECO time the nets that they create without wires, with fixed margins of 0.10 ns for hold and 0.1 ns for setup (the specification's ECO margins derive them). The budget stage keeps a margin of 0.03 ns for the engines' ports, and left engine 2's ``eng_done`` 0.022 ns short of it in its own reading; flat timing passes every port (run demod-r24).
-- The tree stage delays an early engine's clk pin to its partners (engine 1: three buffers, from +0.345 to -0.059 ns at slow on placement estimates) but cannot advance a late one: engine 2's partners arrive 0.209 ns before it at slow after routing (run demod-r24).
-- The sample SRAM's clock arrives 0.33 ns after its capture registers' mean at slow (run demod-r18).
-- Sign-off of run demod-r24 notes that metal density was not checked, and the flow inserts no metal fill, so fill and density are left to the chip.
+- The block's global route ended with an overflow of 7 before detailed routing in run demod-r32; the detailed route resolved it with 0 markers.
+- The engine's rebuilds gave two layouts until the scan-repair stage stopped running ``optimize_mirroring`` (run engine-f10); since then each rebuild from the same inputs gave one layout (runs engine-f12 to engine-f14 of the present RTL), but detailed placement and the tree stage still run it.
+- The repair after routing and its ECO time the nets that they create without wires, with fixed margins of 0.10 ns for hold and 0.1 ns for setup (the specification's ECO margins derive them). The budget stage keeps a margin of 0.03 ns for the engines' ports and left none short of it in run demod-r32; flat timing passes every port.
+- An antenna round of the flow routes each net that takes a new diode again with congestion allowed, and only the flow's last session reads slew and capacitance after it, in one round, on the previous stage's extraction. In run demod-r32 it found one net and routed it again in a corridor, and sign-off found no pin over a limit.
+- The tree stage can delay an early engine's clk pin to its partners but cannot advance a late one: engine 2's partners arrive 0.276 ns before it at slow after routing (run demod-r32), within the boundary skew of 0.3 ns.
+- The sample SRAM's clock arrives 0.059 ns after its capture registers' mean at slow, as the repair stage read it on the routed database of run demod-r32.
+- Sign-off of run demod-r32 notes that metal density was not checked, and the flow inserts no metal fill, so fill and density are left to the chip.
 - The power and IR-drop figures are estimates at the typical corner, for the reasons under SRAM views.

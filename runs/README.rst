@@ -517,9 +517,31 @@ Each row is one run of the flow from a committed state, at the slow corner (1.08
      - 7
      - 0
      - 3,800,050 (the ECO's figure)
+   * - engine-f14
+     - engine
+     - 4826812
+     - sign-off from an empty build folder, SIGNOFF PASS (27 checks), strict antenna reading passes; final.def byte for byte engine-f13's
+     - +2.205
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 220,504
+   * - demod-r32
+     - demod
+     - 4826812, 1e4d8e1
+     - sign-off from an empty build folder: SIGNOFF PASS, 30 checks; the last session routed the one net over the slew and capacitance limits again in a corridor (0.4897 to 0.0780 pF at slow); own checks pass but the listed ``pin_edges``, the strict antenna reading (0 gates) and the clk-pin spread (0.095 ns) among them
+     - +0.256
+     - 0
+     - +0.082
+     - 7
+     - 0
+     - 3,800,050 (the ECO's figure)
 
 The records below explain the runs that decided something.
 
+- `demod-r32 <demod-r32.rst>`_: runs engine-f14 and demod-r32, the present RTL from an empty build folder with the last
+  session's slew and capacitance repair, signed off at both levels.
 - `demod-r31 <demod-r31.rst>`_: the repair stage, the ECO and the budget stage with locked hold repair and cut guides,
   through sign-off of the top, which failed only on one net that an antenna round routed again.
 - `demod-r29 <demod-r29.rst>`_: the repair stage with its cells locked during hold repair, on demod-r27's routed
